@@ -227,6 +227,7 @@ module bhs_dec_minima #(
 
   // Port schedule
   logic cfg_commit;
+  logic [95:0] cfg_staged;
   logic spare_go;
   logic preload_go;
   logic write_go;
@@ -266,13 +267,21 @@ module bhs_dec_minima #(
       minima_addr <= layer_base(write_layer) + 8'(write_word);
     if (preload_go)
       preload_word_at_pins <= preload_word;
-    if (cfg_spare) begin
-      for (int j = 0; j < 4; j++) begin
-        if (cfg_lane == 3'(j))
-          minima_wdata[32*j +: 32] <= cfg_data;
-      end
+    if (cfg_commit) begin
+      minima_wdata <= {cfg_data, cfg_staged};
     end else if (write_go) begin
       minima_wdata <= finished_minima_words[128*write_word +: 128];
+    end
+  end
+
+  // Spare slices 0 to 2 wait in a register of their own, because decoding
+  // writes minima_wdata between two slice writes
+  always_ff @(posedge clk) begin
+    if (cfg_spare) begin
+      for (int j = 0; j < 3; j++) begin
+        if (cfg_lane == 3'(j))
+          cfg_staged[32*j +: 32] <= cfg_data;
+      end
     end
   end
 

@@ -255,13 +255,19 @@ module bhs_dec_seq #(
   end
 
   // Write data: configuration slices, or the rewritten word
+  // Slices 0 to 4 wait in a register of their own, because a codeword decoded
+  // between two slice writes rewrites edge_wdata.
+  logic [159:0] cfg_staged;
+
   always_ff @(posedge clk) begin
     if (cfg_edge) begin
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < 5; j++) begin
         if (cfg_lane == 3'(j))
-          edge_wdata[32*j +: 32] <= cfg_data;
+          cfg_staged[32*j +: 32] <= cfg_data;
       end
     end
+    if (cfg_commit)
+      edge_wdata <= {cfg_data, cfg_staged};
     if (r3_valid && !r3_slot)
       slot0_hold <= {r3_signs, r3_descriptor};
     if (write_first) begin
