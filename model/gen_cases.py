@@ -265,6 +265,54 @@ def slow_table(table):
     return arranged
 
 
+def staged_table(table):
+    """Default table with one shift moved, so one edge word and one spare row change.
+
+    The circulant is the first in schedule order that is its column's last in the
+    iteration, so the column's last-write-back entry, which lists only its other
+    layers, stays as it is. The new shift is the nearest one above that keeps the
+    code free of 4-cycles.
+    """
+    table = [list(layer) for layer in table]
+    last = code.last_in_iteration(table)
+    layer, position = next((l, p) for l in range(code.LAYERS)
+                           for p in range(len(table[l])) if last[l][p])
+    column, shift = table[layer][position]
+    for step in range(1, code.Z):
+        table[layer][position] = (column, (shift + step) % code.Z)
+        if not code.four_cycles(table):
+            break
+    else:
+        raise RuntimeError("no 4-cycle-free shift for the staged table")
+    assert not code.legal(table)
+    default = code.default_table()
+    edge = [w for w, (a, b) in enumerate(zip(image.edge_words(table), image.edge_words(default))) if a != b]
+    spare = [w for w, (a, b) in enumerate(zip(image.spare_words(table), image.spare_words(default))) if a != b]
+    assert len(edge) == 1 and len(spare) == 1, (edge, spare)
+    return table
+
+
+def staged_case(table, default_case):
+    """A codeword of the staged table, then a default-table codeword decoded on it.
+
+    Each decodes differently on the default table, so a word left uncommitted shows.
+    """
+    case = DecoderCase("dec_staged", table)
+    staged_encoder = encoder.Encoder(table)
+    for seed in range(12000, 14000, 2):
+        word = staged_encoder.random_codewords(np.random.default_rng(seed), 1)[0]
+        llr = channel.llr_from_samples(channel.soft_samples(word, 0.007, seed + 1, 0.35))
+        if outcome(0, 2)(decoder.decode_detail(table, llr, 0, case.max_iterations)):
+            break
+    else:
+        raise RuntimeError("dec_staged: no codeword found")
+    first = case.add(llr, 0x5A00)
+    assert first.reports != decoder.decode(code.default_table(), llr, 0x5A00, case.max_iterations)
+    moved = case.add(default_case.llrs[0], default_case.tags[0])
+    assert moved.reports != default_case.results[0].reports
+    return case
+
+
 def illegal_case(table):
     case = DecoderCase("code_illegal", table)
     _, llr = noisy_codeword(3000, 0.01)
@@ -471,11 +519,15 @@ def main():
                  "[2] stall cycles over four iterations",
                  f"latency {code.LATENCY}, figures {cycles}"])
 
-    cases = [random_case(table)]
-    cases += [iteration_case(table, n) for n in range(1, 5)]
+    staged = staged_table(table)
+    write_table(CASES / "code_staged", staged,
+                ["legal, one shift moved: one edge word and one spare row differ from code_default"])
+
+    iterations = [iteration_case(table, n) for n in range(1, 5)]
+    cases = [random_case(table)] + iterations
     cases += [fail_case(table), zero_case(table), extreme_case(table),
               backtoback_case(table), workload_case(table),
-              illegal_case(illegal), slow_case(slow)]
+              illegal_case(illegal), slow_case(slow), staged_case(staged, iterations[1])]
     block = block_case()
     retire = retire_case(copy.deepcopy(block.statistics))
     alone = retire_case(top.Statistics())

@@ -1029,6 +1029,89 @@ module bhs_dec_tb;
       drain(20000);
       check_final("dec_iter3 after a refused limit write", 0, 3);
     end
+
+    test_staging();
+  endtask
+
+  // Slices staged across a decode
+  // Lanes 0 to 4 of an edge word and 0 to 2 of a spare row are written, a
+  // codeword is decoded, and only then do lanes 5 and 3 commit both words. The
+  // decode rewrites edge-table and minima words in between, and must not touch
+  // what was staged.
+  logic [191:0] default_edge [256];
+  logic [127:0] default_spare [256];
+  logic [191:0] staged_edge [256];
+  logic [127:0] staged_spare [256];
+
+  task automatic stage_words(input int edge_word, input logic [191:0] edge_value,
+                             input int spare_word, input logic [127:0] spare_value);
+    for (int lane = 0; lane < 5; lane++)
+      cfg_put(REGION_EDGE, edge_word, lane, edge_value[32 * lane +: 32]);
+    for (int lane = 0; lane < 3; lane++)
+      cfg_put(REGION_SPARE, spare_word, lane, spare_value[32 * lane +: 32]);
+    cfg_end();
+  endtask
+
+  task automatic commit_words(input int edge_word, input logic [191:0] edge_value,
+                              input int spare_word, input logic [127:0] spare_value);
+    cfg_put(REGION_EDGE, edge_word, 5, edge_value[191:160]);
+    cfg_put(REGION_SPARE, spare_word, 3, spare_value[127:96]);
+    cfg_end();
+  endtask
+
+  task automatic send_checked(input string name, input int codeword, input string what);
+    logic [63:0] final_word;
+    load_case(name);
+    send_codeword(codeword, 4);
+    drain(20000);
+    final_word = case_final(codeword);
+    check_final($sformatf("%s codeword %0d %s", name, codeword, what),
+                int'(final_word[45:44]), int'(final_word[43:41]));
+  endtask
+
+  task automatic test_staging();
+    int edge_word;
+    int spare_word;
+    int edge_changes;
+    int spare_changes;
+
+    // The staged table moves one shift, so it differs in one word of each
+    $readmemh({CASES, "/code_default/edge.hex"}, default_edge);
+    $readmemh({CASES, "/code_default/spare.hex"}, default_spare);
+    $readmemh({CASES, "/code_staged/edge.hex"}, staged_edge);
+    $readmemh({CASES, "/code_staged/spare.hex"}, staged_spare);
+    edge_changes = 0;
+    spare_changes = 0;
+    for (int word = 0; word < 256; word++) begin
+      if (staged_edge[word] !== default_edge[word]) begin
+        edge_word = word;
+        edge_changes++;
+      end
+      if (staged_spare[word] !== default_spare[word]) begin
+        spare_word = word;
+        spare_changes++;
+      end
+    end
+    if (edge_changes != 1 || spare_changes != 1) begin
+      fail($sformatf("code_staged differs from code_default in %0d edge and %0d spare words, not 1 and 1",
+                     edge_changes, spare_changes));
+      return;
+    end
+    $display("CHECK staging edge word %0d and spare word %0d across a decode", edge_word, spare_word);
+    set_limit(4);
+
+    // Toward the staged table, decoding on the default one in between
+    stage_words(edge_word, staged_edge[edge_word], spare_word, staged_spare[spare_word]);
+    send_checked("dec_iter2", 0, "with the staged table's slices written");
+    commit_words(edge_word, staged_edge[edge_word], spare_word, staged_spare[spare_word]);
+    send_checked("dec_staged", 0, "after the last slices");
+    send_checked("dec_staged", 1, "on the staged table");
+
+    // And back again
+    stage_words(edge_word, default_edge[edge_word], spare_word, default_spare[spare_word]);
+    send_checked("dec_staged", 0, "with the default table's slices written");
+    commit_words(edge_word, default_edge[edge_word], spare_word, default_spare[spare_word]);
+    send_checked("dec_iter2", 0, "after the last slices");
   endtask
 
   task automatic send_all(input int limit);
