@@ -166,7 +166,7 @@ Top-level ports
      - in, out
      - 184
      - ``clk`` in shift
-     - chains. [40i + 39 : 40i] are partition i's, [183:160] the top's own 24
+     - chains. [42i + 41 : 42i] are partition i's, [183:168] the top's own 16
 
 Every input other than the clock and the resets is registered next to its pin, and
 every output other than ``s_axil_aclk`` comes from a register.

@@ -61,8 +61,8 @@ module bhs_dec_tb;
   logic rpt_credit = 1'b0;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
+  logic [41:0] scan_in = '0;
+  wire [41:0] scan_out;
 
   bhs_dec dut (
     .clk(clk),

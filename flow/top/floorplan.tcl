@@ -213,7 +213,7 @@ pin_row $south_east south [expr {$notch_x + $pin_room}] $pin_pitch
 # Partition chains face the die edge beside each partition's own scan pins
 set scan_in [ports scan_in]
 set scan_out [ports scan_out]
-set chains 40
+set chains 42
 set partition_edges {u_dec0 south u_dec1 south u_dec2 north u_dec3 north}
 dict for {name edge} $partition_edges {
   set index [string range $name end end]

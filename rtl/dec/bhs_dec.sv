@@ -28,9 +28,9 @@ module bhs_dec #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic               scan_en,
   input  logic               scan_mode,
-  input  logic [39:0]        scan_in,
+  input  logic [41:0]        scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [39:0]        scan_out
+  output logic [41:0]        scan_out
 );
 
   localparam int MINIMA_BITS = 17 * LANES;

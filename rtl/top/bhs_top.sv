@@ -235,8 +235,8 @@ module bhs_top (
     .rpt_credit(rpt_credit[0]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[39:0]),
-    .scan_out(scan_out[39:0])
+    .scan_in(scan_in[41:0]),
+    .scan_out(scan_out[41:0])
   );
 
   bhs_dec u_dec1 (
@@ -257,8 +257,8 @@ module bhs_top (
     .rpt_credit(rpt_credit[1]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[79:40]),
-    .scan_out(scan_out[79:40])
+    .scan_in(scan_in[83:42]),
+    .scan_out(scan_out[83:42])
   );
 
   bhs_dec u_dec2 (
@@ -279,8 +279,8 @@ module bhs_top (
     .rpt_credit(rpt_credit[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[119:80]),
-    .scan_out(scan_out[119:80])
+    .scan_in(scan_in[125:84]),
+    .scan_out(scan_out[125:84])
   );
 
   bhs_dec u_dec3 (
@@ -301,12 +301,12 @@ module bhs_top (
     .rpt_credit(rpt_credit[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_in[159:120]),
-    .scan_out(scan_out[159:120])
+    .scan_in(scan_in[167:126]),
+    .scan_out(scan_out[167:126])
   );
 
   // The top's own chains are stitched by the flow
-  assign scan_out[183:160] = '0;
+  assign scan_out[183:168] = '0;
 
   // Collector with the histogram and trajectory memories
   logic         hist_ce;
