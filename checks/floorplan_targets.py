@@ -8,10 +8,20 @@ import sys
 import odb
 from openroad import Design, Tech
 
-LONGEST_CHAIN = 300
+import physical
+import targets
+
+LONGEST_CHAIN = targets.LONGEST_CHAIN
 HALO_UM = 1.0
-PARTITION_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6"}
-TOP_LAYERS = PARTITION_LAYERS | {"M7"}
+
+
+def layer_range(bounds):
+    first, last = (int(name[1:]) for name in bounds)
+    return {f"M{index}" for index in range(first, last + 1)}
+
+
+PARTITION_LAYERS = layer_range(targets.PARTITION_LAYERS)
+TOP_LAYERS = layer_range(targets.TOP_LAYERS)
 
 def setting(path, pattern):
     found = re.search(pattern, open(path).read(), re.M)
@@ -47,13 +57,9 @@ die = block.getDieArea()
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 
-# utilization: cells, taps and macros over the core
-cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in cells
-                if not i.getMaster().getName().startswith(("FILLER", "DECAP")))
-macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros)
-# core polygon area (the top's core is an L), by the shoelace formula
-points = [(um(p.getX()), um(p.getY())) for p in block.getCoreAreaPolygon().getPoints()]
-core_area = abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+# utilization: cells, taps and macros over the core polygon (the top's core is an L)
+cell_area, macro_area = physical.occupied_area(block)
+core_area = physical.core_area(block)
 utilization = 100 * (cell_area + macro_area) / core_area
 low, high = (40, 60) if level == "bhs_dec" else (20, 80)
 report("utilization", low <= utilization <= high,
@@ -255,11 +261,11 @@ report("chain domains", not mixed, f"{len(mixed)} chains mix clock domains {mixe
 short = "dec" if level == "bhs_dec" else "top"
 grade = "build/grade/grade.tcl"
 expected = {
-    rf"^set grade\(layers,{short}\) \{{(.*)\}}": "M1 M6" if short == "dec" else "M1 M7",
-    rf"^set grade\(clock_layers,{short}\) \{{(.*)\}}": "M5 M6" if short == "dec" else "M6 M7",
-    r"^set grade\(layers,power\) \{(.*)\}": "M8 M9",
-    r"^set grade\(max_transition\) (\S+)": "80",
-    r"^set grade\(max_transition,clock\) (\S+)": "50",
+    rf"^set grade\(layers,{short}\) \{{(.*)\}}": " ".join(targets.PARTITION_LAYERS if short == "dec" else targets.TOP_LAYERS),
+    rf"^set grade\(clock_layers,{short}\) \{{(.*)\}}": " ".join(targets.TRUNK_LAYERS[level]),
+    r"^set grade\(layers,power\) \{(.*)\}": " ".join(targets.POWER_LAYERS),
+    r"^set grade\(max_transition\) (\S+)": str(targets.DATA_TRANSITION_PS),
+    r"^set grade\(max_transition,clock\) (\S+)": str(targets.CLOCK_TRANSITION_PS),
 }
 for pattern, value in expected.items():
     found = setting(grade, pattern)
@@ -267,7 +273,7 @@ for pattern, value in expected.items():
            f"{found} (expected {value})")
 if level == "bhs_dec":
     found = setting("flow/floorplan.tcl", r"^set utilization (\S+)")
-    report("setting utilization", found == "0.47", f"{found} (expected 0.47)")
+    report("setting utilization", found == f"{targets.UTILIZATION:g}", f"{found} (expected {targets.UTILIZATION:g})")
 found = setting("flow/scan_stitch.tcl", r"^set longest (\S+)")
 report("setting chain length", found is not None and int(found) <= LONGEST_CHAIN, f"{found} (at most {LONGEST_CHAIN})")
 

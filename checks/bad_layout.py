@@ -1,0 +1,101 @@
+# Broken copies of a good layout, one fault each, for showing that the physical checks fail.
+# Run as: openroad -python -exit checks/bad_layout.py -- CASE GOOD BAD
+
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+import physical
+
+case, good, bad = physical.arguments()[:3]
+tech = Tech()
+design = Design(tech)
+design.readDb(good)
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def chain_start(index):
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    return [t for t in physical.through_repeaters(net) if not isinstance(t, odb.dbBTerm) and t.getMTerm().getName() == "SI"][0]
+
+
+def chain_end(index):
+    return block.findBTerm(f"scan_out[{index}]")
+
+
+if case == "utilization":
+    # core shrunk until the cells and macros fill 90% of it
+    core = block.getCoreArea()
+    x1, y1 = core.xMin(), core.yMin()
+    side = (sum(physical.occupied_area(block)) / 0.9 / physical.core_area(block)) ** 0.5
+    block.setCoreArea(odb.Rect(x1, y1, x1 + int(core.dx() * side), y1 + int(core.dy() * side)))
+
+elif case == "channels":
+    # u_dec1 moved 1 um east
+    inst = block.findInst("u_dec1")
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    x, y = inst.getLocation()
+    inst.setLocation(x + dbu, y)
+    inst.setPlacementStatus(status)
+
+elif case == "slvt":
+    # every third logic cell on its SLVT twin
+    cells = [inst for inst in block.getInsts() if physical.is_logic_cell(inst)]
+    db = block.getDataBase()
+    for inst in cells[::3]:
+        twin = db.findMaster(re.sub(r"_(L|R)$", "_SL", inst.getMaster().getName()))
+        if twin is not None:
+            inst.swapMaster(twin)
+
+elif case == "chain_length":
+    # chain 0 continued into chain 1
+    output = chain_end(0)
+    net = output.getNet()
+    output.disconnect()
+    start = chain_start(1)
+    start.disconnect()
+    start.connect(net)
+
+elif case == "chain_domain":
+    # the first flop of the next to last chain moved onto the last chain's clock
+    own = [int(t.getName()[8:-1]) for t in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", t.getName())]
+    first, last = sorted(own)[-2:]
+    moved = chain_start(first).getInst()
+    other = chain_start(last).getInst().findITerm("CLK").getNet()
+    clock = moved.findITerm("CLK")
+    clock.disconnect()
+    clock.connect(other)
+
+elif case == "chain_route":
+    # scan_in[0] wired to the second partition
+    port = block.findBTerm("scan_in[0]")
+    wrong = block.findInst("u_dec1").findITerm("scan_in[0]")
+    right = block.findInst("u_dec0").findITerm("scan_in[0]")
+    net, other = port.getNet(), wrong.getNet()
+    right.disconnect()
+    wrong.disconnect()
+    wrong.connect(net)
+    right.connect(other)
+
+elif case == "trunk":
+    # a long M2 detour on the clock root net
+    net = block.findBTerm("clk").getNet()
+    box = block.getDieArea()
+    encoder = odb.dbWireEncoder()
+    encoder.append(net.getWire())
+    encoder.newPath(tech.getDB().getTech().findLayer("M2"), "ROUTED")
+    y = box.yMin() + box.dy() // 2
+    for _ in range(4):
+        encoder.addPoint(box.xMin() + dbu, y)
+        encoder.addPoint(box.xMax() - dbu, y)
+    encoder.end()
+
+else:
+    sys.exit(f"unknown case {case}")
+
+design.writeDb(bad)
+print(f"{case}: {bad} written from {good}")
