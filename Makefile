@@ -27,13 +27,18 @@ define run
 endef
 OPENROAD = DESIGN=bhs_dec OUT=$(DEC) openroad -no_init -exit
 
-.PHONY: grade dec-synth dec-floorplan dec-gpl dec-place
+.PHONY: grade dec-synth dec-floorplan dec-gpl dec-place dec-cts dec-groute dec-route dec-final
 grade: $(GRADE)
 dec-synth: $(DEC)/1_synth.v
 dec-floorplan: $(DEC)/3_pdn.odb
 dec-gpl: $(DEC)/5_place.func.checked $(DEC)/5_place.shift.checked
 dec-place: dec-gpl $(DEC)/6_repair.func.checked $(DEC)/6_repair.shift.checked \
 	$(DEC)/reports/6_repair_slow.txt $(DEC)/reports/6_repair_fast.txt $(DEC)/6_repair.png
+
+dec-cts: $(DEC)/7_hold.odb $(DEC)/reports/7_hold_slow.txt $(DEC)/reports/7_hold_fast.txt
+dec-groute: $(DEC)/8_groute.odb $(DEC)/reports/8_groute_slow.txt $(DEC)/reports/8_groute_fast.txt
+dec-route: $(DEC)/9_route.odb
+dec-final: $(DEC)/final.gds $(DEC)/reports/final_slow.txt $(DEC)/reports/final_fast.txt $(DEC)/final.png
 
 $(GRADE): flow/grade_setup.tcl
 	$(call run,grade set-up,tclsh flow/grade_setup.tcl $@,build/grade/grade.log)
@@ -57,6 +62,30 @@ $(DEC)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(DEC)/4_scan.odb $(DEC_
 $(DEC)/6_repair.odb: flow/repair.tcl $(DEC)/5_place.odb $(DEC_SDC_func) $(COMMON)
 	$(call run,bhs_dec repair and detailed placement,$(OPENROAD) flow/repair.tcl,$(DEC)/logs/6_repair.log)
 
+$(DEC)/7_cts.odb: flow/cts.tcl $(DEC)/6_repair.odb $(DEC_SDC_func) $(COMMON)
+	$(call run,bhs_dec clock tree and setup repair,$(OPENROAD) flow/cts.tcl,$(DEC)/logs/7_cts.log)
+
+$(DEC)/7_hold.odb: flow/hold.tcl $(DEC)/7_cts.odb $(DEC_SDC_func) $(COMMON)
+	$(call run,bhs_dec hold repair,$(OPENROAD) flow/hold.tcl,$(DEC)/logs/7_hold.log)
+
+$(DEC)/8_groute.odb: flow/groute.tcl $(DEC)/7_hold.odb $(DEC_SDC_func) $(COMMON)
+	$(call run,bhs_dec global route,$(OPENROAD) flow/groute.tcl,$(DEC)/logs/8_groute.log)
+
+$(DEC)/9_route.odb: flow/route.tcl $(DEC)/8_groute.odb $(COMMON)
+	$(call run,bhs_dec detailed route,$(OPENROAD) flow/route.tcl,$(DEC)/logs/9_route.log)
+
+$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: flow/finish.tcl $(DEC)/9_route.odb $(COMMON)
+	$(call run,bhs_dec fill and final database,$(OPENROAD) flow/finish.tcl,$(DEC)/logs/10_finish.log)
+
+DEC_LEFS = $(shell sed -n 's/^set grade(lef,tech) //p' $(GRADE) 2>/dev/null) \
+  $(shell sed -n 's/^set grade(\(lef,[A-Z]*\|macro_lef,[a-z0-9_]*\)) //p' $(GRADE) 2>/dev/null)
+CELL_GDS = $(shell sed -n 's/^set grade(gds,[A-Z]*) //p' $(GRADE) 2>/dev/null)
+KIT = $(shell sed -n 's/^set grade(kit) //p' $(GRADE) 2>/dev/null)
+
+$(DEC)/final.gds: flow/stream.py $(DEC)/final.def
+	$(call run,bhs_dec GDS,klayout -zz -r flow/stream.py -rd def_file=$(DEC)/final.def -rd out=$@ -rd top=bhs_dec \
+	  -rd kit=$(KIT) -rd lefs="$(DEC_LEFS)" -rd gds="$(CELL_GDS)" -rd empty="fake.*",$(DEC)/logs/11_gds.log)
+
 $(DEC)/%.func.checked: flow/check.tcl $(DEC)/%.odb $(DEC_SDC_func) $(COMMON)
 	$(call run,bhs_dec $* checks in func mode,STAGE=$* MODE=func $(OPENROAD) flow/check.tcl,$(DEC)/logs/$*_check_func.log)
 
@@ -73,4 +102,8 @@ $(DEC)/%.png: flow/layout_image.py $(DEC)/reports/%_slow.txt
 	$(call run,bhs_dec $* layout picture,klayout -zz -r flow/layout_image.py -rd def=$(DEC)/$*.def -rd png=$@,$(DEC)/logs/$*_picture.log)
 
 -include flow/top/top.mk
+-include flow/top/route.mk
+-include mk/checks.mk
+-include mk/simchecks.mk
+-include mk/signoff.mk
 -include mk/ci.mk

@@ -12,12 +12,14 @@ proc read_views {} {
 }
 
 # The cell libraries come first, so the session's units are ps and fF
-proc read_libraries {role} {
+proc read_libraries {role {corner {}}} {
   global grade
+  set options [expr {$corner eq "" ? {} : [list -corner $corner]}]
   foreach flavour $grade(flavours) {
-    foreach lib $grade(libs,$role,$flavour) { read_liberty $lib }
+    foreach lib $grade(libs,$role,$flavour) { read_liberty {*}$options $lib }
   }
-  foreach master $grade(macros) { read_liberty $grade(macro_lib,$master) }
+  foreach master $grade(macros) { read_liberty {*}$options $grade(macro_lib,$master) }
+  if {[level] eq "top"} { read_liberty {*}$options $::env(VIEWS)/bhs_dec_$role.lib }
 }
 
 # Cells that the kit bars, and flops without a scan twin, kept from the resizer
@@ -186,4 +188,56 @@ proc collapse_tree {net} {
 
 proc site_width {} {
   return [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+}
+
+proc level {} {
+  return [expr {$::env(DESIGN) eq "bhs_top" ? "top" : "dec"}]
+}
+
+# A stage's database with its views at one corner, or with roles "slow fast" at both in
+# corners of those names, and the constraints as the stage needs them. Parasitics are
+# estimated before the SDC is read, since the port budgets take the clock's mean arrival
+# from the session's timing as it stands then, and again after it.
+# The flow leaves scan_en free, so that repair sees its tree and the shift paths. The
+# partition frees scan_mode too. At the top scan_mode stays at 0, since it selects the
+# control clock in the scan mux and, left free, lets clk into the control domain.
+proc load_stage {odb roles {parasitics placement} {free 1}} {
+  read_db $odb
+  if {[llength $roles] > 1} {
+    define_corners {*}$roles
+    foreach role $roles { read_libraries $role $role }
+  } else {
+    read_libraries $roles
+  }
+  bar_cells
+  set_parasitics [level]
+  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
+  estimate_stage_parasitics $parasitics
+  read_constraints func [lindex $roles 0]
+  if {$free} { unset_case_analysis [get_ports [expr {[level] eq "top" ? "scan_en" : "scan_en scan_mode"}]] }
+  if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
+  estimate_stage_parasitics $parasitics
+}
+
+# Parasitics from placement, from the global route, or extracted from the routed wires
+proc estimate_stage_parasitics {kind} {
+  global grade
+  switch $kind {
+    "" {}
+    extracted {
+      set spef $::env(OUT)/extracted_[pid].spef
+      if {![file exists $spef]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $grade(kit)/rcx_patterns.rules
+        write_spef $spef
+      }
+      read_spef $spef
+    }
+    default { estimate_parasitics -$kind }
+  }
+}
+
+proc report_slack {label} {
+  puts [format "%s: worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }

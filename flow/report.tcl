@@ -1,15 +1,15 @@
-# Placed partition reports at one corner: slow for setup, fast for hold, with that corner's derates
+# Stage reports at one corner: slow for setup, fast for hold, with that corner's derates
 
 source flow/common.tcl
 set out $::env(OUT)
 set stage $::env(STAGE)
 set role $::env(ROLE)
 
-read_db $out/$stage.odb
-read_libraries $role
-read_constraints func $role
-set_parasitics dec
-estimate_parasitics -placement
+# Parasitics from the stage's own wiring: extracted once routed, else the router's or the
+# placement's estimate
+set parasitics [dict get {5_place placement 6_repair placement 7_cts placement 7_hold placement
+  8_groute global_routing 9_route extracted final extracted} $stage]
+load_stage $out/$stage.odb $role $parasitics 0
 
 set report $out/reports/${stage}_$role.txt
 file mkdir $out/reports
@@ -18,6 +18,10 @@ report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -d
 report_worst_slack -$side -digits 1 >> $report
 report_tns -$side -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+if {$::clock_tree_built} {
+  report_clock_skew -digits 1 >> $report
+  report_clock_min_period >> $report
+}
 
 # Sizes: cells, flavours, flops and area over the core
 set block [ord::get_db_block]
@@ -55,4 +59,4 @@ dict for {key value} $counts { puts $file "$key $value" }
 puts $file [format "SLVT share %.1f%%" [expr {100.0 * [dict get $counts SLVT] / max(1, [dict get $counts cells])}]]
 close $file
 
-if {$role eq "slow"} { write_def $out/$stage.def }
+if {$role eq "slow" && $stage ne "final"} { write_def $out/$stage.def }

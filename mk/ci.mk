@@ -27,10 +27,10 @@ ci:
 ci-model:
 	python3 -m pytest -q tests/model
 
-# Lock, design, bench and mutants at both levels, as sign-off judges them
+# Lock, design, bench, coverage and mutants at both levels, as sign-off judges them
 ci-function:
-	signoff run signoff/bhs_dec.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/dec_function
-	signoff run signoff/bhs_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_function
+	signoff run signoff/bhs_dec.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/dec_function
+	signoff run signoff/bhs_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top_function
 
 # Partition flow through global placement; its stages stop on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal macro or an unconnected supply

@@ -26,10 +26,11 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
-# Parasitics: extracted when given, else estimated from placement
+# Parasitics: extracted once routed, else estimated from placement
 set_parasitics dec
-if {[info exists ::env(DEC_SPEF)]} {
-  read_spef $::env(DEC_SPEF)
+if {[grt::have_detailed_routes]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $grade(kit)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

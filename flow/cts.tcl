@@ -1,0 +1,113 @@
+# Clock tree, then setup repair at the slow corner with the SDC read again
+
+source flow/common.tcl
+set out $::env(OUT)
+load_stage $out/[expr {[level] eq "top" ? "4_place" : "6_repair"}].odb slow
+
+# SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own, which clocks them well before the
+# registers around them. They go back on the nearest leaf of the register tree afterwards.
+# Partitions at the top stay on the macro tree, which allows for their insertion delay.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    if {![string match *clk [[$term getMTerm] getName]]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/[[$term getMTerm] getName] is unconnected" }
+    lappend sram_clocks [list $term [$net getName]]
+    $term disconnect
+  }
+}
+puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
+
+# Tree
+# SLVT buffers keep the insertion delay short. Clock wires are estimated on the trunk layers.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+
+# SRAM clock pins onto buffers of their own
+# Each SRAM gets a buffer beside its clock pins, fed one level above the nearest leaf buffer
+# of the branch it came from. It is then clocked a little before the registers around it,
+# which covers most of its 50 ps hold time at the inputs and gives the read path the time.
+# On the tree's own leaves, which can stand 60 um away along the SRAM rows, the FIFO SRAMs
+# were clocked 250 ps after their write-data registers, and fed at the leaf level 60 ps.
+proc leaf_buffers {net} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set below [[$inst findITerm Y] getNet]
+    if {$below eq "NULL"} continue
+    set deeper [leaf_buffers $below]
+    if {[llength $deeper]} {
+      lappend found {*}$deeper
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+set sram_count 0
+foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst }]] {
+  set terms [lmap entry $sram_clocks { if {[[lindex $entry 0] getInst] ne $inst} continue; lindex $entry 0 }]
+  set name [lindex [lsearch -inline -index 0 $sram_clocks [lindex $terms 0]] 1]
+  set net [$block findNet $name]
+  set pin [[lindex $terms 0] getBBox]
+  set x [expr {[$pin xMin] - 2 * [$buffer_master getWidth]}]
+  set y [$pin yMin]
+  set feeder $net
+  set distance 0
+  foreach leaf [leaf_buffers $net] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$feeder eq $net || $d < $distance} {
+      set distance $d
+      set feeder [[$leaf findITerm A] getNet]
+    }
+  }
+  set driver [$feeder getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feeder [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$sram_count]
+  set branch [odb::dbNet_create $block clknet_sram_$sram_count]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $feeder
+  [$buffer findITerm Y] connect $branch
+  foreach term $terms { $term connect $branch }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr sram_count
+  puts [format "%s on %s through %s, %.1f um from the nearest leaf buffer" [$inst getName] \
+    [$feeder getName] [$buffer getName] [expr {$distance / double($dbu)}]]
+}
+detailed_placement
+
+# Timing with the tree
+# The SDC is read again, so that the port budgets follow the tree's mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints func slow
+unset_case_analysis [get_ports [expr {[level] eq "top" ? "scan_en" : "scan_en scan_mode"}]]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_slack "after the tree"
+
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+report_slack "after setup repair"
+
+check_placement -verbose
+global_connect
+write_db $out/7_cts.odb

@@ -1,0 +1,42 @@
+# Global route, repair on its parasitics, antenna repair
+
+source flow/common.tcl
+set out $::env(OUT)
+load_stage $out/7_hold.odb slow
+
+# Layers
+# The router keeps clock nets that drive no register, the trunk, on the clock layers. Leaf
+# nets route with the signals.
+lassign $grade(signal_layers,[level]) bottom top
+lassign $grade(clock_layers,[level]) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set_global_routing_layer_adjustment $bottom-$top 0.25
+pin_access
+
+# Overflow stops the stage, with its map in the congestion report
+file mkdir $out/reports
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/8_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "after global route"
+
+# Repair on the router's parasitics
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair"
+
+# Antennas
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $out/reports/8_groute_antennas.txt
+
+global_connect
+write_guides $out/8_groute.guide
+write_db $out/8_groute.odb
