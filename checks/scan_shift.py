@@ -95,33 +95,59 @@ def testbench(top, chains, cycles):
         else:
             value = ""
         connections.append(f"    .{port}({value})")
-    return f"""module shift_tb;
-  logic clk = 1'b0;
+    return f"""module shift_tb (
+  input logic clk
+);
+
   logic [{chains - 1}:0] scan_in = '0;
   wire [{chains - 1}:0] scan_out;
   logic [{chains - 1}:0] pattern [{cycles}];
   int file;
+  int cycle = 0;
 
   {top.name} dut (
 {(','+chr(10)).join(connections)}
   );
 
-  always #5 clk = ~clk;
-
-  // scan_out is sampled before each new scan_in, so a chain of n flops returns bit t at
-  // sample t + n
   initial begin
     $readmemh("pattern.hex", pattern);
     file = $fopen("scan_out.hex", "w");
-    for (int cycle = 0; cycle < {cycles}; cycle++) begin
-      @(negedge clk);
-      $fwrite(file, "%h\\n", scan_out);
-      scan_in = pattern[cycle];
-    end
-    $fclose(file);
-    $finish;
   end
+
+  // scan_out is sampled before each new scan_in, so a chain of n flops returns bit t at
+  // sample t + n
+  always @(negedge clk) begin
+    $fwrite(file, "%h\\n", scan_out);
+    scan_in <= pattern[cycle];
+    cycle <= cycle + 1;
+    if (cycle == {cycles - 1}) begin
+      $fclose(file);
+      $finish;
+    end
+  end
+
 endmodule
+"""
+
+
+# The clock comes from C++, so Verilator needs no timing support, which its hierarchical
+# blocks do not build with
+MAIN = """#include "Vshift_tb.h"
+#include "verilated.h"
+
+int main(int argc, char** argv) {
+  VerilatedContext context;
+  context.commandArgs(argc, argv);
+  Vshift_tb bench{&context};
+  bench.clk = 0;
+  while (!context.gotFinish()) {
+    bench.eval();
+    context.timeInc(5);
+    bench.clk = !bench.clk;
+  }
+  bench.final();
+  return 0;
+}
 """
 
 
@@ -206,6 +232,8 @@ def shift(args):
         file.write(stub_text)
     with open(os.path.join(out, "shift_tb.sv"), "w") as file:
         file.write(testbench(top, chains, cycles))
+    with open(os.path.join(out, "shift_main.cpp"), "w") as file:
+        file.write(MAIN)
     generator = numpy.random.default_rng(args.seed)
     pattern = generator.integers(0, 2, size=(cycles, chains), dtype=numpy.uint8)
     with open(os.path.join(out, "pattern.hex"), "w") as file:
@@ -217,11 +245,26 @@ def shift(args):
     build = os.path.join(out, "obj")
     shutil.rmtree(build, ignore_errors=True)
     sources = args.models + verilogs + [os.path.join(out, "stubs.v"), os.path.join(out, "shift_tb.sv")]
-    run(["verilator", "--binary", "-j", str(args.jobs), "--top-module", "shift_tb", "--Mdir", build,
+
+    # A block placed several times is verilated once, as a hierarchical block. Flattened,
+    # the top's four partitions had Verilator still converting after 12 minutes.
+    blocks = {master for module in modules.values() for master, name, pins in module.instances
+              if master in modules}
+    hierarchy = []
+    if blocks:
+        config = os.path.join(out, "blocks.vlt")
+        with open(config, "w") as file:
+            file.write("`verilator_config\n")
+            for block in sorted(blocks):
+                file.write(f'hier_block -module "{block}"\n')
+        sources.append(config)
+        hierarchy = ["--hierarchical"]
+    run(["verilator", "--cc", "--exe", "--build", "--no-timing", "-j", str(args.jobs),
+         "--top-module", "shift_tb", "--Mdir", build, os.path.join(out, "shift_main.cpp"),
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
          "-Wno-COMBDLY", "-Wno-LATCH", "-Wno-NOLATCH", "-Wno-TIMESCALEMOD",
-         "-CFLAGS", "-O1"] + [os.path.abspath(path) for path in sources],
-        os.path.join(out, "verilator.log"))
+         "-CFLAGS", "-O1"] + hierarchy + [os.path.abspath(path) for path in sources],
+        os.path.join(out, "verilator.log"), cwd=out)
     run([os.path.join(build, "Vshift_tb")], os.path.join(out, "simulation.log"), cwd=out)
 
     samples = []

@@ -23,19 +23,23 @@ $(SIM)/cells.v: checks/sim_cells.tcl | $(GRADE)
 # Scan shift on the partition, and on the top with the partition's netlist in each of the
 # four instances
 sim-shift-dec: $(SIM)/cells.v
+	@rm -rf $(SIM)/shift_dec
 	python3 checks/scan_shift.py --name bhs_dec --top bhs_dec --netlist $(SIM_DEC_INPUT) \
 	  $(SIM_MODELS:%=--models %) --out $(SIM)/shift_dec
 
 sim-shift-top: $(SIM)/cells.v
+	@rm -rf $(SIM)/shift_top
 	python3 checks/scan_shift.py --name bhs_top --top bhs_top --netlist $(SIM_TOP_INPUT) \
 	  --netlist $(SIM_DEC_INPUT) $(SIM_MODELS:%=--models %) --out $(SIM)/shift_top
 
 # Four-state reset check on the RTL of each level
 sim-xprop-dec: $(SIM)/cells.v
+	@rm -rf $(SIM)/xprop_dec
 	python3 checks/reset_xprop.py --level bhs_dec --files rtl/dec/files.txt --cells $(SIM)/cells.v \
 	  --out $(SIM)/xprop_dec
 
 sim-xprop-top: $(SIM)/cells.v
+	@rm -rf $(SIM)/xprop_top
 	python3 checks/reset_xprop.py --level bhs_top --files design.json --cells $(SIM)/cells.v \
 	  --out $(SIM)/xprop_top
 
