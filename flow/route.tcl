@@ -5,8 +5,9 @@ set out $::env(OUT)
 load_stage $out/8_groute.odb slow ""
 
 lassign $grade(signal_layers,[level]) bottom top
-set route_args [list -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
-  -output_drc $out/reports/9_route_drc.rpt -drc_report_iter_step 10]
+lassign $grade(clock_layers,[level]) clock_bottom clock_top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+set route_args [list -verbose 1 -output_drc $out/reports/9_route_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
 # Antennas
