@@ -274,7 +274,7 @@ for pattern, value in expected.items():
 if level == "bhs_dec":
     found = setting("flow/floorplan.tcl", r"^set utilization (\S+)")
     report("setting utilization", found == f"{targets.UTILIZATION:g}", f"{found} (expected {targets.UTILIZATION:g})")
-found = setting("flow/scan_stitch.tcl", r"^set longest (\S+)")
+found = setting("flow/scan_stitch.tcl" if level == "bhs_dec" else "flow/top/scan_stitch.tcl", r"^set longest (\S+)")
 report("setting chain length", found is not None and int(found) <= LONGEST_CHAIN, f"{found} (at most {LONGEST_CHAIN})")
 
 print(f"{len(misses)} targets missed" if misses else "all targets met")

@@ -1,4 +1,5 @@
-# Top placement: global placement, repair at the slow corner with every derate, detailed placement
+# Top placement: global placement, scan chains, repair at the slow corner with every derate,
+# detailed placement
 # Run from the project root: DESIGN=bhs_top openroad -exit flow/top/place.tcl
 
 source flow/common.tcl
@@ -7,29 +8,12 @@ set_thread_count 4
 set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow_top"}]
 set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "build/flow_dec/views"}]
 
-read_db $flow_dir/3_pdn.odb
+read_db $flow_dir/3_scan.odb
 read_libraries slow
 read_liberty $views/bhs_dec_slow.lib
 bar_cells
 read_constraints func slow
 set_parasitics top
-
-# Constraints complete, as check_setup judges them, with two reports left to sign-off: the
-# forwarded clock's port carries a generated clock rather than an output delay, and OpenSTA
-# counts both clk and ctl_clk at the registers behind the scan mux, where case analysis lets
-# only ctl_clk through
-set clock_sources {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
-}
-set faults 0
-foreach fault [sta::check_timing_cmd 1 1 0 1 1 1 1] {
-  set objects [lmap object [lrange $fault 1 end] { if {$object in $clock_sources} continue; set object }]
-  if {[llength $fault] > 1 && ![llength $objects]} continue
-  puts "[lindex $fault 0] [join [lrange $objects 0 19] { }]"
-  incr faults
-}
-if {$faults} { error "check_setup found faults in mode func" }
 
 # scan_en is left free, so that placement and repair see its tree, which case analysis
 # would hide. scan_mode stays at 0: it selects the control clock in the scan mux, and left
@@ -65,6 +49,27 @@ puts "[llength [$group getInsts]] cells fenced into the south-east leg"
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+source flow/top/scan_stitch.tcl
+global_connect
+
+# Constraints complete, as check_setup judges them, with two reports left to sign-off: the
+# forwarded clock's port carries a generated clock rather than an output delay, and OpenSTA
+# counts both clk and ctl_clk at the registers behind the scan mux, where case analysis lets
+# only ctl_clk through. The check waits for the chains, since until then every scan flop's
+# SI pin floats and counts as an unconstrained endpoint.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+}
+set faults 0
+foreach fault [sta::check_timing_cmd 1 1 0 1 1 1 1] {
+  set objects [lmap object [lrange $fault 1 end] { if {$object in $clock_sources} continue; set object }]
+  if {[llength $fault] > 1 && ![llength $objects]} continue
+  puts "[lindex $fault 0] [join [lrange $objects 0 19] { }]"
+  incr faults
+}
+if {$faults} { error "check_setup found faults in mode func" }
+
 estimate_parasitics -placement
 puts "after global placement: worst slack [format %.1f [sta::worst_slack -max]] ps, tns [format %.1f [sta::total_negative_slack -max]] ps"
 
@@ -85,11 +90,15 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # Setup at the slow corner
 # Timing repair removes buffers where that gains time, which can leave a long channel wire
-# over the slew limit, so electrical repair runs once more after it
+# over the slew limit, so electrical repair runs once more after it. The wire buffers of that
+# pass can cost a soft-data path 40 ps, so timing is repaired again without removing buffers.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 detailed_placement
 
 # Legal placement and supplies

@@ -34,8 +34,11 @@ $(TOP)/2_floorplan.odb: flow/top/floorplan.tcl $(TOP)/1_synth.v $(VIEWS)/bhs_dec
 $(TOP)/3_pdn.odb: flow/top/pdn.tcl $(TOP)/2_floorplan.odb $(COMMON)
 	$(call run,bhs_top power grid,$(TOP_OPENROAD) flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log)
 
-$(TOP)/4_place.odb: flow/top/place.tcl $(TOP)/3_pdn.odb $(TOP_SDC_func) $(VIEWS)/bhs_dec_slow.lib $(COMMON)
-	$(call run,bhs_top placement and repair,$(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/4_place.log)
+$(TOP)/3_scan.odb: flow/top/scan.tcl $(TOP)/3_pdn.odb $(COMMON)
+	$(call run,bhs_top scan flops,$(TOP_OPENROAD) flow/top/scan.tcl,$(TOP)/logs/3_scan.log)
+
+$(TOP)/4_place.odb: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP)/3_scan.odb $(TOP_SDC_func) $(VIEWS)/bhs_dec_slow.lib $(COMMON)
+	$(call run,bhs_top placement with scan chains and repair,$(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/4_place.log)
 
 $(TOP)/4_place.png: flow/top/layout_image.py $(TOP)/4_place.odb
 	$(call run,bhs_top layout picture,klayout -zz -r flow/top/layout_image.py -rd def_file=$(TOP)/4_place.def \
