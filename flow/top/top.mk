@@ -2,7 +2,7 @@
 
 TOP ?= build/flow_top
 VIEWS ?= $(DEC)/views
-DEC_PLACED ?= $(DEC)/6_repair.odb
+DEC_PLACED ?= $(DEC)/final.odb
 TOP_FILE_LIST ?= rtl/top/files.txt
 TOP_RTL := $(shell cat $(TOP_FILE_LIST) 2>/dev/null)
 TOP_SDC_func := constraints/bhs_top_func.sdc constraints/bhs_top_interface.sdc constraints/bhs_grade.sdc
