@@ -38,9 +38,11 @@ set_output_delay {*}$forwarded -max 1000 $control_outputs
 set_output_delay {*}$forwarded -min 0 $control_outputs
 
 # Resets are asynchronous at the pins and meet two-flop synchronizers on clk, so their
-# wires are bounded to one period rather than timed to a clock edge
+# wires are bounded to one period rather than timed to a clock edge. Their delay counts
+# from the clock's edge, not from a register's arrival, since -ignore_clock_latency leaves
+# a reference pin's latency (about 1 ns at the top) in the path.
 set resets [get_ports {rst_n ctl_rst_n}]
-set_input_delay {*}$outside 0 $resets
+set_input_delay -clock clk 0 $resets
 set_max_delay -ignore_clock_latency $clock_period -from $resets
 set_false_path -hold -from $resets
 
