@@ -61,14 +61,20 @@ elif case == "chain_length":
     start.connect(net)
 
 elif case == "chain_domain":
-    # the first flop of the next to last chain moved onto the last chain's clock
-    own = [int(t.getName()[8:-1]) for t in block.getBTerms() if re.fullmatch(r"scan_in\[\d+\]", t.getName())]
-    first, last = sorted(own)[-2:]
-    moved = chain_start(first).getInst()
-    other = chain_start(last).getInst().findITerm("CLK").getNet()
-    clock = moved.findITerm("CLK")
+    # the first flop of the first own chain moved onto the clock of a chain in another domain
+    starts = {}
+    for term in block.getBTerms():
+        found = re.fullmatch(r"scan_in\[(\d+)\]", term.getName())
+        flops = [t for t in physical.through_repeaters(term.getNet()) if found and term.getNet()
+                 and not isinstance(t, odb.dbBTerm) and t.getMTerm().getName() == "SI"] if found else []
+        if flops:
+            starts[int(found.group(1))] = flops[0].getInst()
+    roots = {index: physical.clock_root(inst) for index, inst in starts.items()}
+    first = min(starts)
+    other = next(index for index in sorted(starts) if roots[index] != roots[first])
+    clock = starts[first].findITerm("CLK")
     clock.disconnect()
-    clock.connect(other)
+    clock.connect(starts[other].findITerm("CLK").getNet())
 
 elif case == "chain_route":
     # scan_in[0] wired to the second partition
