@@ -36,7 +36,7 @@ dec-place: dec-gpl $(DEC)/6_repair.func.checked $(DEC)/6_repair.shift.checked \
 	$(DEC)/reports/6_repair_slow.txt $(DEC)/reports/6_repair_fast.txt $(DEC)/6_repair.png
 
 dec-cts: $(DEC)/7_hold.odb $(DEC)/reports/7_hold_slow.txt $(DEC)/reports/7_hold_fast.txt
-dec-groute: $(DEC)/8_groute.odb $(DEC)/reports/8_groute_slow.txt $(DEC)/reports/8_groute_fast.txt
+dec-groute: $(DEC)/8_groute.odb $(DEC)/reports/8_groute_slow.txt $(DEC)/reports/8_groute_fast.txt $(DEC)/8_groute_congestion.png
 dec-route: $(DEC)/9_route.odb
 dec-final: $(DEC)/final.gds $(DEC)/reports/final_slow.txt $(DEC)/reports/final_fast.txt $(DEC)/final.png
 
@@ -70,6 +70,10 @@ $(DEC)/7_hold.odb: flow/hold.tcl $(DEC)/7_cts.odb $(DEC_SDC_func) $(COMMON)
 
 $(DEC)/8_groute.odb: flow/groute.tcl $(DEC)/7_hold.odb $(DEC_SDC_func) $(COMMON)
 	$(call run,bhs_dec global route,$(OPENROAD) flow/groute.tcl,$(DEC)/logs/8_groute.log)
+
+$(DEC)/8_groute_congestion.png: flow/congestion_image.tcl $(DEC)/8_groute.odb $(COMMON)
+	$(call run,bhs_dec congestion map,QT_QPA_PLATFORM=offscreen DESIGN=bhs_dec ODB=$(DEC)/8_groute.odb PNG=$@ \
+	  openroad -gui -no_splash -exit flow/congestion_image.tcl,$(DEC)/logs/8_groute_congestion.log)
 
 $(DEC)/9_route.odb: flow/route.tcl $(DEC)/8_groute.odb $(COMMON)
 	$(call run,bhs_dec detailed route,$(OPENROAD) flow/route.tcl,$(DEC)/logs/9_route.log)

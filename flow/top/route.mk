@@ -5,7 +5,7 @@ TOP_VIEWS := $(VIEWS)/bhs_dec_slow.lib $(VIEWS)/bhs_dec_fast.lib
 
 .PHONY: top-cts top-route top-final
 top-cts: $(TOP)/7_hold.odb $(TOP)/reports/7_hold_slow.txt $(TOP)/reports/7_hold_fast.txt
-top-route: $(TOP)/9_route.odb
+top-route: $(TOP)/9_route.odb $(TOP)/8_groute_congestion.png
 top-final: $(TOP)/final.gds $(TOP)/reports/final_slow.txt $(TOP)/reports/final_fast.txt $(TOP)/final.png
 
 $(TOP)/7_cts.odb: flow/cts.tcl $(TOP)/4_place.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
@@ -16,6 +16,10 @@ $(TOP)/7_hold.odb: flow/hold.tcl $(TOP)/7_cts.odb $(TOP_SDC_func) $(TOP_VIEWS) $
 
 $(TOP)/8_groute.odb: flow/groute.tcl $(TOP)/7_hold.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top global route,$(TOP_STAGE) flow/groute.tcl,$(TOP)/logs/8_groute.log)
+
+$(TOP)/8_groute_congestion.png: flow/congestion_image.tcl $(TOP)/8_groute.odb $(COMMON)
+	$(call run,bhs_top congestion map,QT_QPA_PLATFORM=offscreen DESIGN=bhs_top VIEWS=$(VIEWS) ODB=$(TOP)/8_groute.odb PNG=$@ \
+	  openroad -gui -no_splash -exit flow/congestion_image.tcl,$(TOP)/logs/8_groute_congestion.log)
 
 $(TOP)/9_route.odb: flow/route.tcl $(TOP)/8_groute.odb $(COMMON)
 	$(call run,bhs_top detailed route,$(TOP_STAGE) flow/route.tcl,$(TOP)/logs/9_route.log)
