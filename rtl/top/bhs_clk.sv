@@ -11,6 +11,7 @@ module bhs_clk (
   input  logic scan_mode,
   output logic ctl_clk,
   output logic ctl_release_n,
+  output logic ctl_reset_done,
   output logic s_axil_aclk
 );
 
@@ -47,6 +48,13 @@ module bhs_clk (
 
   always_ff @(posedge clk) begin
     ctl_release_n <= ctl_pin_rst_n & (divider_started == 3'd7);
+  end
+
+  // By then the control registers have taken their reset, which they cannot
+  // do while both resets hold the divider. The core waits for this, because
+  // it would otherwise act on their power-up values.
+  always_ff @(posedge clk) begin
+    ctl_reset_done <= divider_started == 3'd7;
   end
 
   // Clock cells

@@ -52,7 +52,9 @@ module bhs_top (
   // cycles, because the control domain samples it every other clk edge.
   logic core_sync_n;
   logic core_sync_delayed_n;
+  logic divider_core_rst_n;
   logic core_rst_n;
+  logic ctl_reset_done;
   logic ctl_pin_rst_n;
   logic ctl_release_n;
   logic ctl_domain_rst_n;
@@ -67,7 +69,8 @@ module bhs_top (
 
   always_ff @(posedge clk) begin
     core_sync_delayed_n <= core_sync_n;
-    core_rst_n <= core_sync_n & core_sync_delayed_n;
+    divider_core_rst_n <= core_sync_n & core_sync_delayed_n;
+    core_rst_n <= core_sync_n & core_sync_delayed_n & ctl_reset_done;
   end
 
   bhs_sync u_ctl_pin_sync (
@@ -89,11 +92,12 @@ module bhs_top (
   // Clocks
   bhs_clk u_clk (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(divider_core_rst_n),
     .ctl_pin_rst_n(ctl_pin_rst_n),
     .scan_mode(scan_mode),
     .ctl_clk(ctl_clk),
     .ctl_release_n(ctl_release_n),
+    .ctl_reset_done(ctl_reset_done),
     .s_axil_aclk(s_axil_aclk)
   );
 
