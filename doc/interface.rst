@@ -741,4 +741,7 @@ partition's reset.
 
 Each reset is asserted for at least 16 ``clk`` cycles. At power-up both are asserted
 together, which gives the divider a known phase, and they may be released in either
-order or together. ``ctl_clk`` stands still while both are asserted.
+order or together. ``ctl_clk`` stands still while both are asserted, so the core logic
+stays in reset until the control domain has taken its own reset, 12 ``clk`` cycles
+after a release together. Stream enable is 0 until firmware sets it, so no port
+accepts a transfer before then.
