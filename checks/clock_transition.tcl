@@ -41,7 +41,7 @@ foreach pin $pins {
   puts [format "SLEW %s %.2f" $name $slew]
   if {[dict exists $unannotated $name]} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} { puts "UNANNOTATED $name" }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} { puts "UNANNOTATED $name" }
   }
 }
 puts "CLOCK_PINS $count"

@@ -7,7 +7,6 @@ import argparse
 import os
 import subprocess
 import sys
-from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import targets  # noqa: E402
@@ -99,8 +98,8 @@ def parse(role, returncode, output):
     return figures, None
 
 
-with ThreadPoolExecutor(max_workers=2) as pool:
-    runs = dict(zip(SIDES, pool.map(session, SIDES)))
+# One session after the other, each on four threads
+runs = {role: session(role) for role in SIDES}
 
 details = []
 ok = True

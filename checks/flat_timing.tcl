@@ -44,9 +44,10 @@ foreach line [split $annotation \n] {
   if {![regexp {^ (\S+)$} $line -> name]} continue
   if {$section eq "partial"} { incr partial; continue }
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} { set pin [get_ports -quiet $name] }
-  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+  set port [expr {$pin eq "" ? [get_ports -quiet $name] : ""}]
+  if {$port ne ""} { set pin [sta::get_port_pin $port] }
+  set net [expr {$pin in {"" NULL} ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] > 1} {
     incr unannotated
     puts "UNANNOTATED $name"
   }
