@@ -98,8 +98,9 @@ shows the result. "Planned" means the run does not exist yet.
        edges, which leaves about 400 wires for about 700 tracks.
      - Trial global route of the placed top, *bhs_top: first placement on the placed
        partition's views*: no overflow on any layer and no congested cell in the
-       central channel (``make top-groute``). The congestion map picture is still to
-       come.
+       central channel (``make top-groute``). The map is drawn by
+       ``flow/congestion_image.tcl`` (``make top-route``), and has not been drawn on
+       a routed top yet.
    * - R8
      - Ageing only the late data cells missed the ageing of the launch clock in setup,
        up to 12 ps on a 300 ps unshared launch branch.
@@ -116,7 +117,11 @@ shows the result. "Planned" means the run does not exist yet.
      - The edge table is read a cycle or two ahead, every SRAM input comes from a
        register at the macro's pins, the SRAM clock pins share a branch with those
        registers, and hold buffers are counted in the cell budget.
-     - Placed partition hold report at FF with the count of hold buffers (planned)
+     - Partition hold at FF after the clock tree, *bhs_dec: first clock tree, hold
+       repair, global and detailed route*: with the SRAM clocks on buffers of their
+       own, hold repair added 6,488 instances (1,599 hold buffers by the resizer's
+       count). The worst misses left (-80.3 ps) are at the partition's input ports.
+       How many of the buffers sit at SRAM inputs was not counted.
    * - R10
      - A 39-circulant layer followed by a 38-circulant one collided for a cycle on the
        FIFO read port and the posterior write port.

@@ -139,7 +139,7 @@ proc buffer_tree {net master fanout} {
         set group [lrange $column $first [expr {$first + $fanout - 1}]]
         set name [format "%s_tree_%d_%04d" [$net getName] $level [llength $next]]
         set inst [odb::dbInst_create $block $buffer $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         set x 0
         set y 0
         foreach load $group {

@@ -339,10 +339,22 @@ module bhs_rank (
     end
   end
 
+  // The count steps a cycle after the report's last beat, so that the
+  // 32-bit increment does not hang off m_axis_rpt_tready at the port.
+  logic block_sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_sent <= 1'b0;
+    end else begin
+      block_sent <= report_accept & m_axis_rpt_tlast;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear_now) begin
       blocks_done <= '0;
-    end else if (report_accept && m_axis_rpt_tlast) begin
+    end else if (block_sent) begin
       blocks_done <= blocks_done + 32'd1;
     end
   end
