@@ -2,9 +2,9 @@ Runs
 ====
 
 One row a run that decided something. Times are at SS with every derate and the 42 ps
-setup uncertainty in force, clocks ideal (no tree yet), parasitics estimated from
-placement. Hold is at FF. Cell counts leave out tap cells. Each record names the commit
-that it ran on.
+setup uncertainty in force, parasitics estimated from placement or the global route,
+clocks ideal before the tree and propagated after it. Hold is at FF. Cell counts leave
+out tap cells. Each record names the commit that it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,30 @@ that it ran on.
      - 0
      - not run
      - 64.5% of the L core, 23,056 cells
+   * - :doc:`dec_place_nf`
+     - bhs_dec
+     - repair and detailed placement
+     - +0.8
+     - 0
+     - -18.5
+     - not run
+     - not run
+     - 51.2% of a 194.4 um core, 78,187 cells
+   * - :doc:`top_place_scan`
+     - bhs_top
+     - repair and detailed placement, with scan
+     - -28.7
+     - -61.3
+     - not run
+     - not run
+     - not run
+     - 22,719 cells
+   * - :doc:`dec_route_first`
+     - bhs_dec
+     - global route and repair (detailed route running)
+     - +0.1
+     - 0
+     - -95.3
+     - 0
+     - not run
+     - 53.9% of the core after hold repair, 86,340 cells
