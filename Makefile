@@ -1,6 +1,20 @@
 # Lengthwise-BHS implementation flow
 
 THREADS ?= 8
+
+# Sources count by content. Each has a checksum under build/stamps that is rewritten only
+# when the file changes, so a fresh checkout of the same files reruns no stage once the
+# checksums exist. A new checksum takes its source's date.
+STAMPS := build/stamps
+src = $(patsubst %,$(STAMPS)/%.md5,$(1))
+.DEFAULT_GOAL := grade
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@if [ ! -f $@ ]; then md5sum $< > $@; touch -r $< $@; elif ! md5sum $< | cmp -s - $@; then md5sum $< > $@; fi
+
+.PHONY: FORCE
+FORCE:
 export THREADS
 export YOSYS_MAX_THREADS := $(THREADS)
 
@@ -10,7 +24,7 @@ DEC_FILE_LIST ?= rtl/dec/files.txt
 DEC_RTL := $(shell cat $(DEC_FILE_LIST) 2>/dev/null)
 DEC_SDC_func := constraints/bhs_dec_func.sdc constraints/bhs_dec_interface.sdc constraints/bhs_grade.sdc
 DEC_SDC_shift := constraints/bhs_dec_shift.sdc constraints/bhs_dec_interface.sdc constraints/bhs_grade.sdc
-COMMON := flow/common.tcl $(GRADE)
+COMMON := $(call src,flow/common.tcl) $(GRADE)
 ABC_SCRIPT ?= flow/abc.script
 export ABC_SCRIPT
 
@@ -40,45 +54,45 @@ dec-groute: $(DEC)/8_groute.odb $(DEC)/reports/8_groute_slow.txt $(DEC)/reports/
 dec-route: $(DEC)/9_route.odb
 dec-final: $(DEC)/final.gds $(DEC)/reports/final_slow.txt $(DEC)/reports/final_fast.txt $(DEC)/final.png
 
-$(GRADE): flow/grade_setup.tcl
+$(GRADE): $(call src,flow/grade_setup.tcl)
 	$(call run,grade set-up,tclsh flow/grade_setup.tcl $@,build/grade/grade.log)
 
-$(DEC)/1_synth.v: flow/synth.tcl $(ABC_SCRIPT) $(DEC_FILE_LIST) $(DEC_RTL) $(GRADE)
+$(DEC)/1_synth.v: $(call src,flow/synth.tcl) $(call src,$(ABC_SCRIPT)) $(call src,$(DEC_FILE_LIST)) $(call src,$(DEC_RTL)) $(GRADE)
 	$(call run,bhs_dec synthesis,DESIGN=bhs_dec FILE_LIST=$(DEC_FILE_LIST) NETLIST=$@ REPORTS=$(DEC)/reports \
 	  yosys -c flow/synth.tcl,$(DEC)/logs/1_synth.log)
 
-$(DEC)/2_floorplan.odb: flow/floorplan.tcl $(DEC)/1_synth.v $(DEC_SDC_func) $(COMMON)
+$(DEC)/2_floorplan.odb: $(call src,flow/floorplan.tcl) $(DEC)/1_synth.v $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec floorplan,$(OPENROAD) flow/floorplan.tcl,$(DEC)/logs/2_floorplan.log)
 
-$(DEC)/3_pdn.odb: flow/pdn.tcl $(DEC)/2_floorplan.odb $(COMMON)
+$(DEC)/3_pdn.odb: $(call src,flow/pdn.tcl) $(DEC)/2_floorplan.odb $(COMMON)
 	$(call run,bhs_dec power grid,$(OPENROAD) flow/pdn.tcl,$(DEC)/logs/3_pdn.log)
 
-$(DEC)/4_scan.odb: flow/scan.tcl $(DEC)/3_pdn.odb $(COMMON)
+$(DEC)/4_scan.odb: $(call src,flow/scan.tcl) $(DEC)/3_pdn.odb $(COMMON)
 	$(call run,bhs_dec scan flops,$(OPENROAD) flow/scan.tcl,$(DEC)/logs/4_scan.log)
 
-$(DEC)/5_place.odb: flow/place.tcl flow/scan_stitch.tcl $(DEC)/4_scan.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/5_place.odb: $(call src,flow/place.tcl) $(call src,flow/scan_stitch.tcl) $(DEC)/4_scan.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec global placement and scan chains,$(OPENROAD) flow/place.tcl,$(DEC)/logs/5_place.log)
 
-$(DEC)/6_repair.odb: flow/repair.tcl $(DEC)/5_place.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/6_repair.odb: $(call src,flow/repair.tcl) $(DEC)/5_place.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec repair and detailed placement,$(OPENROAD) flow/repair.tcl,$(DEC)/logs/6_repair.log)
 
-$(DEC)/7_cts.odb: flow/cts.tcl $(DEC)/6_repair.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/7_cts.odb: $(call src,flow/cts.tcl) $(DEC)/6_repair.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec clock tree and setup repair,$(OPENROAD) flow/cts.tcl,$(DEC)/logs/7_cts.log)
 
-$(DEC)/7_hold.odb: flow/hold.tcl $(DEC)/7_cts.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/7_hold.odb: $(call src,flow/hold.tcl) $(DEC)/7_cts.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec hold repair,$(OPENROAD) flow/hold.tcl,$(DEC)/logs/7_hold.log)
 
-$(DEC)/8_groute.odb: flow/groute.tcl $(DEC)/7_hold.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/8_groute.odb: $(call src,flow/groute.tcl) $(DEC)/7_hold.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec global route,$(OPENROAD) flow/groute.tcl,$(DEC)/logs/8_groute.log)
 
-$(DEC)/8_groute_congestion.png: flow/congestion_image.tcl $(DEC)/8_groute.odb $(COMMON)
+$(DEC)/8_groute_congestion.png: $(call src,flow/congestion_image.tcl) $(DEC)/8_groute.odb $(COMMON)
 	$(call run,bhs_dec congestion map,QT_QPA_PLATFORM=offscreen DESIGN=bhs_dec ODB=$(DEC)/8_groute.odb PNG=$@ \
 	  openroad -gui -no_splash -exit flow/congestion_image.tcl,$(DEC)/logs/8_groute_congestion.log)
 
-$(DEC)/9_route.odb: flow/route.tcl $(DEC)/8_groute.odb $(COMMON)
+$(DEC)/9_route.odb: $(call src,flow/route.tcl) $(DEC)/8_groute.odb $(COMMON)
 	$(call run,bhs_dec detailed route,$(OPENROAD) flow/route.tcl,$(DEC)/logs/9_route.log)
 
-$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: flow/finish.tcl $(DEC)/9_route.odb $(COMMON)
+$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: $(call src,flow/finish.tcl) $(DEC)/9_route.odb $(COMMON)
 	$(call run,bhs_dec fill and final database,$(OPENROAD) flow/finish.tcl,$(DEC)/logs/10_finish.log)
 
 DEC_LEFS = $(shell sed -n 's/^set grade(lef,tech) //p' $(GRADE) 2>/dev/null) \
@@ -86,23 +100,23 @@ DEC_LEFS = $(shell sed -n 's/^set grade(lef,tech) //p' $(GRADE) 2>/dev/null) \
 CELL_GDS = $(shell sed -n 's/^set grade(gds,[A-Z]*) //p' $(GRADE) 2>/dev/null)
 KIT = $(shell sed -n 's/^set grade(kit) //p' $(GRADE) 2>/dev/null)
 
-$(DEC)/final.gds: flow/stream.py $(DEC)/final.def
+$(DEC)/final.gds: $(call src,flow/stream.py) $(DEC)/final.def
 	$(call run,bhs_dec GDS,klayout -zz -r flow/stream.py -rd def_file=$(DEC)/final.def -rd out=$@ -rd top=bhs_dec \
 	  -rd kit=$(KIT) -rd lefs="$(DEC_LEFS)" -rd gds="$(CELL_GDS)" -rd empty="fake.*",$(DEC)/logs/11_gds.log)
 
-$(DEC)/%.func.checked: flow/check.tcl $(DEC)/%.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/%.func.checked: $(call src,flow/check.tcl) $(DEC)/%.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec $* checks in func mode,STAGE=$* MODE=func $(OPENROAD) flow/check.tcl,$(DEC)/logs/$*_check_func.log)
 
-$(DEC)/%.shift.checked: flow/check.tcl $(DEC)/%.odb $(DEC_SDC_shift) $(COMMON)
+$(DEC)/%.shift.checked: $(call src,flow/check.tcl) $(DEC)/%.odb $(call src,$(DEC_SDC_shift)) $(COMMON)
 	$(call run,bhs_dec $* checks in shift mode,STAGE=$* MODE=shift $(OPENROAD) flow/check.tcl,$(DEC)/logs/$*_check_shift.log)
 
-$(DEC)/reports/%_slow.txt: flow/report.tcl $(DEC)/%.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/reports/%_slow.txt: $(call src,flow/report.tcl) $(DEC)/%.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec $* setup at the slow corner,STAGE=$* ROLE=slow $(OPENROAD) flow/report.tcl,$(DEC)/logs/$*_report_slow.log)
 
-$(DEC)/reports/%_fast.txt: flow/report.tcl $(DEC)/%.odb $(DEC_SDC_func) $(COMMON)
+$(DEC)/reports/%_fast.txt: $(call src,flow/report.tcl) $(DEC)/%.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec $* hold at the fast corner,STAGE=$* ROLE=fast $(OPENROAD) flow/report.tcl,$(DEC)/logs/$*_report_fast.log)
 
-$(DEC)/%.png: flow/layout_image.py $(DEC)/reports/%_slow.txt
+$(DEC)/%.png: $(call src,flow/layout_image.py) $(DEC)/reports/%_slow.txt
 	$(call run,bhs_dec $* layout picture,klayout -zz -r flow/layout_image.py -rd def=$(DEC)/$*.def -rd png=$@,$(DEC)/logs/$*_picture.log)
 
 -include flow/top/top.mk

@@ -8,36 +8,36 @@ top-cts: $(TOP)/7_hold.odb $(TOP)/reports/7_hold_slow.txt $(TOP)/reports/7_hold_
 top-route: $(TOP)/9_route.odb $(TOP)/8_groute_congestion.png
 top-final: $(TOP)/final.gds $(TOP)/reports/final_slow.txt $(TOP)/reports/final_fast.txt $(TOP)/final.png
 
-$(TOP)/7_cts.odb: flow/cts.tcl $(TOP)/4_place.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
+$(TOP)/7_cts.odb: $(call src,flow/cts.tcl) $(TOP)/4_place.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top clock tree and setup repair,$(TOP_STAGE) flow/cts.tcl,$(TOP)/logs/7_cts.log)
 
-$(TOP)/7_hold.odb: flow/hold.tcl $(TOP)/7_cts.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
+$(TOP)/7_hold.odb: $(call src,flow/hold.tcl) $(TOP)/7_cts.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top hold repair,$(TOP_STAGE) flow/hold.tcl,$(TOP)/logs/7_hold.log)
 
-$(TOP)/8_groute.odb: flow/groute.tcl $(TOP)/7_hold.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
+$(TOP)/8_groute.odb: $(call src,flow/groute.tcl) $(TOP)/7_hold.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top global route,$(TOP_STAGE) flow/groute.tcl,$(TOP)/logs/8_groute.log)
 
-$(TOP)/8_groute_congestion.png: flow/congestion_image.tcl $(TOP)/8_groute.odb $(COMMON)
+$(TOP)/8_groute_congestion.png: $(call src,flow/congestion_image.tcl) $(TOP)/8_groute.odb $(COMMON)
 	$(call run,bhs_top congestion map,QT_QPA_PLATFORM=offscreen DESIGN=bhs_top VIEWS=$(VIEWS) ODB=$(TOP)/8_groute.odb PNG=$@ \
 	  openroad -gui -no_splash -exit flow/congestion_image.tcl,$(TOP)/logs/8_groute_congestion.log)
 
-$(TOP)/9_route.odb: flow/route.tcl $(TOP)/8_groute.odb $(COMMON)
+$(TOP)/9_route.odb: $(call src,flow/route.tcl) $(TOP)/8_groute.odb $(COMMON)
 	$(call run,bhs_top detailed route,$(TOP_STAGE) flow/route.tcl,$(TOP)/logs/9_route.log)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: flow/finish.tcl $(TOP)/9_route.odb $(COMMON)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(call src,flow/finish.tcl) $(TOP)/9_route.odb $(COMMON)
 	$(call run,bhs_top fill and final database,$(TOP_STAGE) flow/finish.tcl,$(TOP)/logs/10_finish.log)
 
-$(TOP)/final.gds: flow/stream.py $(TOP)/final.def $(DEC)/final.gds
+$(TOP)/final.gds: $(call src,flow/stream.py) $(TOP)/final.def $(DEC)/final.gds
 	$(call run,bhs_top GDS,klayout -zz -r flow/stream.py -rd def_file=$(TOP)/final.def -rd out=$@ -rd top=bhs_top \
 	  -rd kit=$(KIT) -rd lefs="$(DEC_LEFS) $(abspath $(VIEWS)/bhs_dec.lef)" -rd gds="$(CELL_GDS) $(DEC)/final.gds" \
 	  -rd empty="fake.*",$(TOP)/logs/11_gds.log)
 
-$(TOP)/reports/%_slow.txt: flow/report.tcl $(TOP)/%.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
+$(TOP)/reports/%_slow.txt: $(call src,flow/report.tcl) $(TOP)/%.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top $* setup at the slow corner,STAGE=$* ROLE=slow $(TOP_STAGE) flow/report.tcl,$(TOP)/logs/$*_report_slow.log)
 
-$(TOP)/reports/%_fast.txt: flow/report.tcl $(TOP)/%.odb $(TOP_SDC_func) $(TOP_VIEWS) $(COMMON)
+$(TOP)/reports/%_fast.txt: $(call src,flow/report.tcl) $(TOP)/%.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top $* hold at the fast corner,STAGE=$* ROLE=fast $(TOP_STAGE) flow/report.tcl,$(TOP)/logs/$*_report_fast.log)
 
-$(TOP)/final.png: flow/top/layout_image.py $(TOP)/final.def
+$(TOP)/final.png: $(call src,flow/top/layout_image.py) $(TOP)/final.def
 	$(call run,bhs_top final layout picture,klayout -zz -r flow/top/layout_image.py -rd def_file=$(TOP)/final.def \
 	  -rd lefs=$(abspath $(VIEWS)/bhs_dec.lef) -rd png=$@,$(TOP)/logs/final_picture.log)

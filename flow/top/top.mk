@@ -15,32 +15,32 @@ top-floorplan: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb $(TOP)/4_place.png
 
 # One session a corner, so that each view keeps its own corner's clock-to-output
-$(VIEWS)/bhs_dec_slow.lib $(VIEWS)/bhs_dec.lef &: flow/top/dec_views.tcl $(DEC_PLACED) $(DEC_SDC_func) $(COMMON)
+$(VIEWS)/bhs_dec_slow.lib $(VIEWS)/bhs_dec.lef &: $(call src,flow/top/dec_views.tcl) $(DEC_PLACED) $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec views at the slow corner,CORNER=slow DEC_ODB=$(DEC_PLACED) VIEWS=$(VIEWS) \
 	  openroad -no_init -exit flow/top/dec_views.tcl,$(TOP)/logs/dec_views_slow.log)
 
-$(VIEWS)/bhs_dec_%.lib: flow/top/dec_views.tcl $(DEC_PLACED) $(DEC_SDC_func) $(COMMON)
+$(VIEWS)/bhs_dec_%.lib: $(call src,flow/top/dec_views.tcl) $(DEC_PLACED) $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec views at the $* corner,CORNER=$* DEC_ODB=$(DEC_PLACED) VIEWS=$(VIEWS) \
 	  openroad -no_init -exit flow/top/dec_views.tcl,$(TOP)/logs/dec_views_$*.log)
 
-$(TOP)/1_synth.v: flow/synth.tcl flow/abc.script $(TOP_FILE_LIST) $(TOP_RTL) $(VIEWS)/bhs_dec_slow.lib $(GRADE)
+$(TOP)/1_synth.v: $(call src,flow/synth.tcl) $(call src,flow/abc.script) $(call src,$(TOP_FILE_LIST)) $(call src,$(TOP_RTL)) $(VIEWS)/bhs_dec_slow.lib $(GRADE)
 	$(call run,bhs_top synthesis,DESIGN=bhs_top FILE_LIST=$(TOP_FILE_LIST) NETLIST=$@ REPORTS=$(TOP)/reports \
 	  BLACKBOXES=bhs_dec BLACKBOX_LIBS=$(VIEWS)/bhs_dec_slow.lib YOSYS_MAX_THREADS=4 \
 	  yosys -c flow/synth.tcl,$(TOP)/logs/1_synth.log)
 
-$(TOP)/2_floorplan.odb: flow/top/floorplan.tcl $(TOP)/1_synth.v $(VIEWS)/bhs_dec.lef $(VIEWS)/bhs_dec_slow.lib $(COMMON)
+$(TOP)/2_floorplan.odb: $(call src,flow/top/floorplan.tcl) $(TOP)/1_synth.v $(VIEWS)/bhs_dec.lef $(VIEWS)/bhs_dec_slow.lib $(COMMON)
 	$(call run,bhs_top floorplan,DEC_LEF=$(VIEWS)/bhs_dec.lef $(TOP_OPENROAD) flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
-$(TOP)/3_pdn.odb: flow/top/pdn.tcl $(TOP)/2_floorplan.odb $(COMMON)
+$(TOP)/3_pdn.odb: $(call src,flow/top/pdn.tcl) $(TOP)/2_floorplan.odb $(COMMON)
 	$(call run,bhs_top power grid,$(TOP_OPENROAD) flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log)
 
-$(TOP)/3_scan.odb: flow/top/scan.tcl $(TOP)/3_pdn.odb $(COMMON)
+$(TOP)/3_scan.odb: $(call src,flow/top/scan.tcl) $(TOP)/3_pdn.odb $(COMMON)
 	$(call run,bhs_top scan flops,$(TOP_OPENROAD) flow/top/scan.tcl,$(TOP)/logs/3_scan.log)
 
-$(TOP)/4_place.odb: flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP)/3_scan.odb $(TOP_SDC_func) $(VIEWS)/bhs_dec_slow.lib $(COMMON)
+$(TOP)/4_place.odb: $(call src,flow/top/place.tcl) $(call src,flow/top/scan_stitch.tcl) $(TOP)/3_scan.odb $(call src,$(TOP_SDC_func)) $(VIEWS)/bhs_dec_slow.lib $(COMMON)
 	$(call run,bhs_top placement with scan chains and repair,$(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/4_place.log)
 
-$(TOP)/4_place.png: flow/top/layout_image.py $(TOP)/4_place.odb
+$(TOP)/4_place.png: $(call src,flow/top/layout_image.py) $(TOP)/4_place.odb
 	$(call run,bhs_top layout picture,klayout -zz -r flow/top/layout_image.py -rd def_file=$(TOP)/4_place.def \
 	  -rd lefs=$(abspath $(VIEWS)/bhs_dec.lef) -rd png=$@,$(TOP)/logs/4_place_picture.log)
 
@@ -48,6 +48,6 @@ $(TOP)/4_place.png: flow/top/layout_image.py $(TOP)/4_place.odb
 .PHONY: top-groute
 top-groute: $(TOP)/reports/4_place_congestion.txt
 
-$(TOP)/reports/4_place_congestion.txt: flow/top/groute.tcl $(TOP)/4_place.odb $(COMMON)
+$(TOP)/reports/4_place_congestion.txt: $(call src,flow/top/groute.tcl) $(TOP)/4_place.odb $(COMMON)
 	$(call run,bhs_top trial global route,$(TOP_OPENROAD) flow/top/groute.tcl,$(TOP)/logs/4_place_groute.log)
 	@grep "congested global-route cells" $(TOP)/logs/4_place_groute.log > $@

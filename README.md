@@ -57,7 +57,7 @@ What is open: the partition's input ports miss hold at FF by up to 80 ps, becaus
 input budget leaves a window that 80 ps of hold buffers at FF overrun at SS (the record
 gives the cause and the fix to try); the partition holds three times the estimated
 cells; nothing has been through detailed route to the end, power analysis, DRC or LVS;
-RTL freeze is not declared. Make stages rerun by file date, not content. Figures in
+RTL freeze is not declared. Figures in
 this file come from the runs named in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
@@ -90,8 +90,9 @@ top-final` builds the routed partition's views and takes the top to its GDS. `ma
 signoff` runs both and then `signoff run` on each level and the project's own checks
 (`make own-checks sim-checks`); it takes hours and is not part of CI. `make dec-gpl`
 stops the partition after global placement. Every stage writes its
-database under `build/` and reruns when one of its inputs is newer (by file date, so a
-fresh checkout reruns every stage). Set
+database under `build/` and reruns when the content of one of its source inputs has
+changed (checksums under `build/stamps`, dated like their source when first made) or a
+database before it is newer. Set
 `THREADS` (default 8) to pin the thread count; runs repeat exactly at a fixed count.
 
 ## Test
