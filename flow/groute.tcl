@@ -10,6 +10,31 @@ load_stage $out/7_hold.odb slow
 lassign $grade(signal_layers,[level]) bottom top
 lassign $grade(clock_layers,[level]) clock_bottom clock_top
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+
+# Short clock nets route with the signals. The tree gives each clock gate's output a
+# buffer of its own, and at the top 64 such nets of a few microns, each held to the two
+# clock layers with double spacing, left global route with overflow in the control block.
+set block [ord::get_db_block]
+set short_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set released 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span < $short_limit && [llength [$net getBTerms]] == 0} {
+    $net setSigType SIGNAL
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "$released short clock nets route as signals"
 set_global_routing_layer_adjustment $bottom-$top 0.25
 pin_access
 
