@@ -4,10 +4,16 @@ THREADS ?= 8
 
 # Sources count by content. Each has a checksum under build/stamps that is rewritten only
 # when the file changes, so a fresh checkout of the same files reruns no stage once the
-# checksums exist. A new checksum takes its source's date.
+# checksums exist. A new checksum takes its source's date, but make still reruns the
+# stages behind a checksum that did not exist when it started: 'make stamps' makes them
+# all, without building, beside a build that was made before them.
 STAMPS := build/stamps
 src = $(patsubst %,$(STAMPS)/%.md5,$(1))
 .DEFAULT_GOAL := grade
+
+.PHONY: stamps
+stamps: $(call src,$(sort $(wildcard flow/*.tcl flow/*.py flow/abc.script flow/top/*.tcl flow/top/*.py \
+  constraints/*.sdc rtl/*/*.sv rtl/*/*.v rtl/*/files.txt)))
 
 $(STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
