@@ -109,3 +109,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not run
      - 53.9% of the core after hold repair, 86,340 cells
+   * - :doc:`top_route_first`
+     - bhs_top
+     - global route (stopped during repair)
+     - -183.8
+     - -61,354
+     - -225.2
+     - 0
+     - not run
+     - not counted
