@@ -1,12 +1,15 @@
 bhs_dec: first clock tree, hold repair, global and detailed route
 =================================================================
 
+.. image:: img/bhs_dec_final.png
+   :width: 400
+
 The partition of commit d68fe02 (42 chains, 12,219 flops, with the staging registers of
 commit a0e7152) was placed by ``make dec-place`` and taken on by ``make dec-cts dec-groute
 dec-route dec-final`` with the flow of commits 00de234 and 0e27df3, threads pinned at 8.
 Placement repeated the figures of :doc:`dec_place_nf` closely: +1.0 ps WNS at SS after
 repair, 78,252 cells, 15.7% SLVT. Stage times: tree and setup repair 273 s, hold repair
-419 s, global route with repair and antennas 1,120 s.
+419 s, global route with repair and antennas 1,120 s, detailed route 8,786 s.
 
 Clock tree
 ----------
@@ -90,3 +93,15 @@ No overflow on any layer. Usage is 35.5% of M2, 44.8% of M3, 22.1% of M4, 17.3% 
 and 8.6% of M6, 816 mm of wire in all. The trunk of the tree (clock nets that drive no
 register) is kept on M5 and M6 by ``set_routing_layers -clock``. ``repair_antennas``
 found no violation.
+
+Detailed route
+--------------
+
+``detailed_route`` on 8 threads took 2 h 16 min and peaked at 30.4 GB. The violation
+count went 23,663, 3,188, 1,882, 23, 1, 1 and 0 over seven rounds, and
+``check_antennas`` found no violation, so no diode round ran. The first run of the fill
+stage stopped on ``DPL-0050`` (no filler for the LVT rows, since it named RVT fillers
+alone); fill now takes the fillers of all three flavours. The fill stage and the GDS
+(148 MB, 239 cells, written in 28 s) were run by hand with the committed scripts, because
+the build's dates were older than the checksums that make now keeps. Timing after
+routing is what sign-off's run reports; the flow's own extracted reports were not run.
