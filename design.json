@@ -68,6 +68,7 @@
       "+test=block",
       "+test=rstcore",
       "+test=rstctl",
+      "+test=rstboth",
       "+test=cfgbusy",
       "+test=backpressure",
       "+test=collide",

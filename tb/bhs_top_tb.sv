@@ -1017,6 +1017,7 @@ module bhs_top_tb;
       "block": run_block();
       "rstcore": run_rstcore();
       "rstctl": run_rstctl();
+      "rstboth": run_rstboth();
       "cfgbusy": run_cfgbusy();
       "backpressure": run_backpressure();
       "collide": run_collide();
@@ -1440,6 +1441,70 @@ module bhs_top_tb;
     check_ranking();
   endtask
 
+  // Both resets together in mid-traffic
+  // The control registers cannot take their reset while both resets stop
+  // ctl_clk, so they come out of it still holding stream enable 1. The core
+  // must stay in reset until they have taken it, or it streams on the stale
+  // enable before firmware has set it.
+  task automatic run_rstboth();
+    int order [8];
+    int started;
+    int accepted;
+    longint released_at;
+
+    configure(1, 1, 16'h00D3, 32'h00000500);
+    clear_statistics();
+    stream(1'b1);
+    order = '{p_iter2, p_iter3, p_random, p_iter1, p_random + 1, p_iter3 + 1, p_zero + 1, p_iter4};
+    for (int o = 0; o < 6; o++)
+      soft_send(order[o], 8'd91, 3'(o), 4'd0, 0);
+    started = soft_started;
+    wait (soft_started == started + 4);
+    step(60);
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    step(20);
+
+    // released together with a codeword already offered
+    soft_queue_pool.delete();
+    soft_queue_user.delete();
+    soft_queue_delay.delete();
+    soft_abort = 1'b1;
+    step();
+    soft_abort = 1'b0;
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    released_at = cycle;
+    stream_enabled = 1'b0;
+    soft_send(order[6], 8'd90, 3'd0, 4'd0, 0);
+    accepted = 0;
+    while (cycle < released_at + 120) begin
+      step();
+      if (s_axis_soft_tready && s_axis_soft_tvalid)
+        accepted = accepted + 1;
+      if (m_axis_rpt_tvalid)
+        fail("m_axis_rpt_tvalid after a joint reset with no codeword decoded");
+    end
+    if (accepted != 0)
+      fail($sformatf("%0d beats taken after a joint reset before stream enable was set", accepted));
+    $display("check joint reset release: %0d beats taken in %0d clk cycles", accepted, cycle - released_at);
+    check_reset_registers("after a joint reset");
+    expect_core_reset();
+
+    // the code table survives; firmware sets up again and streams
+    configure(1, 1, 16'h00D4, 32'h00000500);
+    clear_statistics();
+    expect_final(order[6], 90, 0, 0);
+    stream(1'b1);
+    for (int o = 1; o < 8; o++)
+      send(order[(o + 6) % 8], 90, o, 0);
+    wait_codewords(8);
+    wait_reports(2);
+    check_wordline(90);
+    check_reports();
+    check_ranking();
+  endtask
+
   // Code-table and MAX_ITER writes while decoding
   task automatic run_cfgbusy();
     logic [31:0] data;
@@ -1448,7 +1513,11 @@ module bhs_top_tb;
     int held_polls;
     int busy_polls;
     int order [4];
+    int spare_first;
 
+    spare_first = 0;
+    while (table_writes[spare_first][47:32] < SPARE_ADDR)
+      spare_first = spare_first + 1;
     configure(1, 256, 16'h0000, 32'h00010000);
     clear_statistics();
     stream(1'b1);
@@ -1508,6 +1577,12 @@ module bhs_top_tb;
         join
         reg_expect(CODEWORDS_DONE_ADDR, 32'd5, "CODEWORDS_DONE when the held EDGE write was answered");
       end else begin
+        // A SPARE word rewritten between slices 4 and 5 must leave the staged
+        // EDGE slices alone, since the word commits with the slices last written
+        // to EDGE.
+        if (j == 5)
+          for (int k = spare_first; k < spare_first + 4; k++)
+            reg_write(table_writes[k][47:32], table_writes[k][31:0]);
         reg_write(table_writes[j][47:32], table_writes[j][31:0]);
       end
     end
@@ -1519,10 +1594,26 @@ module bhs_top_tb;
     exp_hist[60][4] = data;
     exp_codewords = exp_codewords + 1;
 
-    // the table still decodes after its rewrite
-    send(p_random, 60, 5, 0);
-    wait_codewords(6);
+    // the table still decodes after its rewrite, with codewords overlapping
+    // so that several decoders take part
+    send(p_iter3, 60, 5, 0);
+    send(p_iter2, 60, 6, 0);
+    send(p_random, 60, 7, 0);
+    send(p_iter1, 61, 0, 0);
+    wait_codewords(9);
     check_wordline(60);
+    check_wordline(61);
+
+    // Iterations past the fourth have no trajectory field, so a codeword run
+    // up to seven leaves fields 1 to 4 as its first four iterations wrote them
+    reg_write(MAX_ITER_ADDR, 32'd7);
+    send(p_fail, 62, 0, 0);
+    wait_codewords(10);
+    reg_read(HIST_ADDR + 16'(32 * 62), data);
+    if (data[19:16] != 4'd1 || data[26:24] < 3'd5)
+      fail($sformatf("HIST[62][0] = %08h, expected one codeword of 5 to 7 iterations", data));
+    exp_hist[62][0] = data;
+    check_wordline(62);
     check_ranking();
   endtask
 
