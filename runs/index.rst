@@ -102,13 +102,13 @@ out tap cells. Each record names the commit that it ran on.
      - 22,719 cells
    * - :doc:`dec_route_first`
      - bhs_dec
-     - global route and repair (detailed route running)
-     - +0.1
+     - detailed route, fill and GDS
+     - +0.1 (global route)
      - 0
-     - -95.3
+     - -95.3 (global route)
      - 0
-     - not run
-     - 53.9% of the core after hold repair, 86,340 cells
+     - 0 (router)
+     - 54.0% of the core, 86,340 cells after hold repair
    * - :doc:`top_route_first`
      - bhs_top
      - global route (stopped during repair)
@@ -118,3 +118,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not run
      - not counted
+   * - :doc:`dec_signoff_first`
+     - bhs_dec
+     - full sign-off run
+     - -3.0
+     - -3.5
+     - -84.1 (-111.3 at SS)
+     - n/a
+     - see the record
+     - n/a

@@ -17,11 +17,13 @@ The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specificat
 
 ## Status
 
-Both levels are synthesized and placed at 1.111 ns with their scan chains, and the
-partition has been through its clock tree, hold repair and global route. The partition's
-detailed route and the top's clock tree were running when this file was last written,
-so nothing has GDS yet and nothing is signed off. The table gives each target of the
-specification against what the named run measured.
+Both levels are synthesized and placed at 1.111 ns with their scan chains. The partition
+(RTL of commit d68fe02) has been through its clock tree, hold repair, routing and fill to
+GDS with the flow as of commit f38eefd, and sign-off has run on it once in full. The top
+has been through its clock tree and global route on views of the partition's
+global-routed database, on RTL that has changed since (commit 802cf80), and has no GDS.
+Nothing is signed off. The table gives each target of the specification against what
+the named run measured.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -29,19 +31,20 @@ specification against what the named run measured.
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit b8be04a |
 | bench runs | all pass | 11 of 11 (`bhs_dec`), 9 of 9 (`bhs_top`) | `signoff --only bench`, commits d68fe02 and b8be04a |
 | line and branch coverage | 90% | 99.6% and 98.2% (`bhs_dec`, commit a2bb5e6); 98.7% and 97.1% (`bhs_top`, commit f24c19d) | `signoff --only coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 20 (`bhs_dec`, commit d68fe02), 26 and 17 (`bhs_top`, commit f24c19d) | `signoff --only mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 20 (`bhs_dec`, commit d68fe02), 26 and 18 (`bhs_top`, commit d621060) | `signoff --only mutants` |
 | partition cells | about 26,000 (limit ceiling 52,000) | 66,004 synthesized, 78,252 placed, 86,340 after hold repair | [runs/dec_place_nf.rst](runs/dec_place_nf.rst), [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,719 placed with scan | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
 | placed WNS at SS, `bhs_dec` (trial target -56 ps) | 0 at sign-off | +1.0 ps after repair (commit d68fe02); +0.1 ps after global route and repair | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | placed WNS at SS, `bhs_top` (trial target -56 ps) | 0 at sign-off | -28.7 ps (commit e9b97cf, on the placed partition's views) | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
-| hold at FF | 0 | -80.3 ps after hold repair, -95.3 ps after global route, at the partition's input ports | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
+| setup and hold, routed | 0 | `bhs_dec` sign-off: setup -3.0 ps at SS (2 endpoints); hold -111 ps at SS, -84 ps at FF on 306 to 308 input-port endpoints | `signoff run signoff/bhs_dec.toml`, [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 51.3% placed, 53.9% after hold repair | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | channels between partitions | at most 12 um | 11.95 to 12.02 um | `checks/channels.py` on the placed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 16 of 193 to 232 (`bhs_top`) | `checks/floorplan_targets.py`, `checks/scan_shift.py` |
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` after hold repair), 7.8% (`bhs_top` placed) | `checks/slvt_share.py` |
 | transitions | 80 ps data, 50 ps clock | partition: 9 pins up to 1.7 ps over 80 ps after placement; top: 49 pins, 4 of them long channel repeaters at about 303 ps | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
 | global-route overflow | none, none in the central channel | partition 0; top 0 on the earlier trial | [runs/dec_route_first.rst](runs/dec_route_first.rst), [runs/top_place_first.rst](runs/top_place_first.rst) |
-| static IR drop, clock trunks, DRC, LVS | 2% (1% a level), 90% on M5/M6 and M6/M7, clean | not run yet | |
+| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation, LVS and grid passed; DRC see `signoff/pending` | `signoff run signoff/bhs_dec.toml` |
+| static IR drop, clock trunks | 2% (1% a level), 90% on M5/M6 and M6/M7 | not measured: the partition's final netlist does not read (scan-enable tree naming, fixed for the next build); trunk check not run on a routed layout | |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -49,15 +52,16 @@ What is closed: the specification, the interface document and the review table; 
 reference model and its vectors; the full RTL of both levels with both benches passing,
 coverage over 90% and the mutant bars met at both levels; constraints by level and mode
 that pass sign-off's early run; the flow from RTL to GDS at both levels (`make dec-final`,
-`make top-final`, `make signoff`), of which the stages through global route have run on
-the partition; the project's own checks (`make own-checks`, `make sim-checks`, each with
+`make top-final`, `make signoff`), which has run to GDS on the partition and through
+global route on the top; the project's own checks (`make own-checks`, `make sim-checks`, each with
 its negative run), tried on the placed and hold-repaired databases.
 
-What is open: the partition's input ports miss hold at FF by up to 80 ps, because the
-input budget leaves a window that 80 ps of hold buffers at FF overrun at SS (the record
-gives the cause and the fix to try); the partition holds three times the estimated
-cells; nothing has been through detailed route to the end, power analysis, DRC or LVS;
-RTL freeze is not declared. Figures in
+What is open: the partition's input ports miss hold by up to 111 ps, because the input
+budget leaves a window that the hold buffers needed at FF overrun at SS (the record gives
+the cause and the fix to try); the partition's final netlist gave a tree buffer and its
+net one name, which stopped sign-off's netlist checks (fixed in the flow, not yet
+rebuilt); the partition holds three times the estimated cells; the top has not been
+routed to the end; RTL freeze is not declared. Figures in
 this file come from the runs named in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
