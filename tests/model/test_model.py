@@ -210,6 +210,8 @@ def test_committed_decoder_vectors_replay(table, name):
     folder = CASES / name
     if name.startswith("code_"):
         table = code.parse_table((folder / "base_matrix.txt").read_text())
+    if name == "dec_staged":
+        table = code.parse_table((CASES / "code_staged" / "base_matrix.txt").read_text())
     count = read_hex(folder / "count.hex")
     words = []
     for llr, tag in zip(read_llrs(folder), read_hex(folder / "tags.hex")):
