@@ -4,7 +4,9 @@ bhs_dec: first full sign-off run
 ``signoff run signoff/bhs_dec.toml -j 8`` ran on the routed partition of
 :doc:`dec_route_first` (RTL of commit d68fe02, flow as of commit f38eefd; the database,
 GDS and synthesized netlist named in ``signoff/bhs_dec.toml``). Every check ran once on the
-real layout. The results, check by check, with the tool's own lines:
+real layout, in 33 minutes. The verdict was ``SIGNOFF FAIL bhs_dec (not signed off): 17
+passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack,
+clocks, electrical, record``. The results, check by check, with the tool's own lines:
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +18,14 @@ real layout. The results, check by check, with the tool's own lines:
    * - lock, design, bench, coverage, mutants, size, placement, macros
      - pass
      - mutants 26 of 30 and 20 of 20; size passes
-   * - grid, lvs, corners, sdc, constrained, exceptions
+   * - grid, lvs, drc, routing, corners, sdc, constrained, exceptions, goals
      - pass
-     - LVS traced metal and vias to every pin; the SRAMs are black boxes on their LEF pins
+     - LVS traced metal and vias to every pin; the SRAMs are black boxes on their LEF
+       pins; DRC ran the flow's KLayout deck with no marker beyond a stock block's
+   * - record
+     - error
+     - ``runs/signoff.csv has no row for bhs_dec: run once with --record``; this run was
+       made without it
    * - slack
      - fail
      - ``setup/func/SS: -0.002989 ns``, 2 endpoints; ``hold/func/SS: -0.11128 ns,
@@ -39,9 +46,15 @@ real layout. The results, check by check, with the tool's own lines:
      - error
      - ``Cannot add cell `\scan_en_tree_1_0000' because a signal with the same name was
        already created``: the final netlist does not read in Yosys
-   * - antenna
+   * - antenna, levels, frozen, rebuilt, faults
      - n/a
-     - the kit has no antenna rules
+     - the kit has no antenna rules; nothing else applies to this run
+
+The run's figures line::
+
+    synth_cells=66375 die_area_um2=39490 core_area_um2=37791 cell_area_um2=12270
+    wire_length_um=6.7334e+05 period_ns=1.111 setup_slack_ns=-0.002989
+    hold_slack_ns=-0.11128 timed_endpoints=53273 exceptions=6 excepted_endpoints=326
 
 Diagnosis
 ---------
