@@ -37,14 +37,16 @@ the named run measured.
 | placed WNS at SS, `bhs_dec` (trial target -56 ps) | 0 at sign-off | +1.0 ps after repair (commit d68fe02); +0.1 ps after global route and repair | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | placed WNS at SS, `bhs_top` (trial target -56 ps) | 0 at sign-off | -28.7 ps (commit e9b97cf, on the placed partition's views) | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
 | setup and hold, routed | 0 | `bhs_dec` sign-off: setup -3.0 ps at SS (2 endpoints); hold -111 ps at SS, -84 ps at FF on 306 to 308 input-port endpoints | `signoff run signoff/bhs_dec.toml`, [runs/dec_route_first.rst](runs/dec_route_first.rst) |
-| partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 51.3% placed, 53.9% after hold repair | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
+| partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 51.3% placed, 54.0% routed | `checks/utilization.py`, [runs/dec_route_first.rst](runs/dec_route_first.rst) |
 | channels between partitions | at most 12 um | 11.95 to 12.02 um | `checks/channels.py` on the placed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 16 of 193 to 232 (`bhs_top`) | `checks/floorplan_targets.py`, `checks/scan_shift.py` |
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` after hold repair), 7.8% (`bhs_top` placed) | `checks/slvt_share.py` |
 | transitions | 80 ps data, 50 ps clock | partition: 9 pins up to 1.7 ps over 80 ps after placement; top: 49 pins, 4 of them long channel repeaters at about 303 ps | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
 | global-route overflow | none, none in the central channel | partition 0; top 0 on the earlier trial | [runs/dec_route_first.rst](runs/dec_route_first.rst), [runs/top_place_first.rst](runs/top_place_first.rst) |
-| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation, LVS and grid passed; DRC see `signoff/pending` | `signoff run signoff/bhs_dec.toml` |
-| static IR drop, clock trunks | 2% (1% a level), 90% on M5/M6 and M6/M7 | not measured: the partition's final netlist does not read (scan-enable tree naming, fixed for the next build); trunk check not run on a routed layout | |
+| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation; sign-off's routing, DRC, LVS and grid checks pass | [runs/dec_signoff_first.rst](runs/dec_signoff_first.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.7% on M5 and M6 (`bhs_dec` routed); top not routed | `checks/clock_trunk.py` |
+| static IR drop | 2% (1% a level) | not measured: the partition's final netlist does not read in sign-off (scan-enable tree naming, fixed for the next build) | [runs/dec_signoff_first.rst](runs/dec_signoff_first.rst) |
+| scan shift, every chain | all shift | 42 of 42 chains of the routed partition, 290 to 291 cycles | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures.
 
