@@ -17,7 +17,8 @@ sdc = ["constraints/bhs_dec_shift.sdc"]
 
 # Partition port budgets, derived in the specification (Budgets and margins): the top keeps
 # 65% of the period for its channel wiring, so each partition side has 17.5% and the
-# outside delay at a partition port is 82.5% of 1.111 ns
+# outside delay at a partition port is 82.5% of 1.111 ns. The top holds every input at
+# least 10% of the period (0.111 ns) after the mean clock edge.
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -27,25 +28,25 @@ load_ff = 10.0
 [[timing.port]]
 name = "llr_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.917]
+input_ns = [0.111, 0.917]
 output_ns = [0.0, 0.917]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.917]
+input_ns = [0.111, 0.917]
 output_ns = [0.0, 0.917]
 
 [[timing.port]]
 name = "rpt_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.917]
+input_ns = [0.111, 0.917]
 output_ns = [0.0, 0.917]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.917]
+input_ns = [0.111, 0.917]
 
 [[timing.port]]
 name = "scan_*"
