@@ -82,7 +82,7 @@ $(DEC)/5_place.odb: $(call src,flow/place.tcl) $(call src,flow/scan_stitch.tcl) 
 $(DEC)/6_repair.odb: $(call src,flow/repair.tcl) $(DEC)/5_place.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec repair and detailed placement,$(OPENROAD) flow/repair.tcl,$(DEC)/logs/6_repair.log)
 
-$(DEC)/7_cts.odb: $(call src,flow/cts.tcl) $(DEC)/6_repair.odb $(call src,$(DEC_SDC_func)) $(COMMON)
+$(DEC)/7_cts.odb: $(call src,flow/cts.tcl) $(call src,flow/clock_ports.tcl) $(DEC)/6_repair.odb $(call src,$(DEC_SDC_func)) $(COMMON)
 	$(call run,bhs_dec clock tree and setup repair,$(OPENROAD) flow/cts.tcl,$(DEC)/logs/7_cts.log)
 
 $(DEC)/7_hold.odb: $(call src,flow/hold.tcl) $(DEC)/7_cts.odb $(call src,$(DEC_SDC_func)) $(COMMON)
@@ -98,7 +98,10 @@ $(DEC)/8_groute_congestion.png: $(call src,flow/congestion_image.tcl) $(DEC)/8_g
 $(DEC)/9_route.odb: $(call src,flow/route.tcl) $(DEC)/8_groute.odb $(COMMON)
 	$(call run,bhs_dec detailed route,$(OPENROAD) flow/route.tcl,$(DEC)/logs/9_route.log)
 
-$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: $(call src,flow/finish.tcl) $(DEC)/9_route.odb $(COMMON)
+$(DEC)/10_eco.odb: $(call src,flow/eco.tcl) $(DEC)/9_route.odb $(call src,$(DEC_SDC_func)) $(COMMON)
+	$(call run,bhs_dec ECO on the routed database,$(OPENROAD) flow/eco.tcl,$(DEC)/logs/10_eco.log)
+
+$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: $(call src,flow/finish.tcl) $(DEC)/10_eco.odb $(COMMON)
 	$(call run,bhs_dec fill and final database,$(OPENROAD) flow/finish.tcl,$(DEC)/logs/10_finish.log)
 
 DEC_LEFS = $(shell sed -n 's/^set grade(lef,tech) //p' $(GRADE) 2>/dev/null) \

@@ -1,6 +1,7 @@
 # Clock tree, then setup repair at the slow corner with the SDC read again
 
 source flow/common.tcl
+source flow/clock_ports.tcl
 set out $::env(OUT)
 load_stage $out/[expr {[level] eq "top" ? "4_place" : "6_repair"}].odb slow
 
@@ -54,7 +55,10 @@ proc leaf_buffers {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+# A BUFx12 drives the SRAM's two clock pins of 25 fF each, and loads its feeder with
+# 1.2 fF. A BUFx4f gave 141 ps at the pins; a BUFx12f a pin (2.3 fF each) slowed the
+# feeding branches so much that the tree's setup skew grew from 275 to 340 ps.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_count 0
 foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst }]] {
   set terms [lmap entry $sram_clocks { if {[[lindex $entry 0] getInst] ne $inst} continue; lindex $entry 0 }]
@@ -101,6 +105,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_slack "after the tree"
+
+# The top's control clock, divided from clk, balanced against it, and clock drivers sized
+# for slew: see flow/clock_ports.tcl. The slew aim of 45 ps at SS on estimated wires
+# leaves room under the 50 ps limit for the routed wires.
+if {[level] eq "top"} {
+  balance_divided_clock u_clk/divider_reg ctl_clk clk
+}
+upsize_clock_drivers 45
+detailed_placement
+estimate_parasitics -placement
+report_slack "after the clock adjustments"
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100

@@ -8,7 +8,7 @@ top-cts: $(TOP)/7_hold.odb $(TOP)/reports/7_hold_slow.txt $(TOP)/reports/7_hold_
 top-route: $(TOP)/9_route.odb $(TOP)/8_groute_congestion.png
 top-final: $(TOP)/final.gds $(TOP)/reports/final_slow.txt $(TOP)/reports/final_fast.txt $(TOP)/final.png
 
-$(TOP)/7_cts.odb: $(call src,flow/cts.tcl) $(TOP)/4_place.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
+$(TOP)/7_cts.odb: $(call src,flow/cts.tcl) $(call src,flow/clock_ports.tcl) $(TOP)/4_place.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top clock tree and setup repair,$(TOP_STAGE) flow/cts.tcl,$(TOP)/logs/7_cts.log)
 
 $(TOP)/7_hold.odb: $(call src,flow/hold.tcl) $(TOP)/7_cts.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
@@ -24,7 +24,10 @@ $(TOP)/8_groute_congestion.png: $(call src,flow/congestion_image.tcl) $(TOP)/8_g
 $(TOP)/9_route.odb: $(call src,flow/route.tcl) $(TOP)/8_groute.odb $(COMMON)
 	$(call run,bhs_top detailed route,$(TOP_STAGE) flow/route.tcl,$(TOP)/logs/9_route.log)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(call src,flow/finish.tcl) $(TOP)/9_route.odb $(COMMON)
+$(TOP)/10_eco.odb: $(call src,flow/eco.tcl) $(TOP)/9_route.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
+	$(call run,bhs_top ECO on the routed database,$(TOP_STAGE) flow/eco.tcl,$(TOP)/logs/10_eco.log)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(call src,flow/finish.tcl) $(TOP)/10_eco.odb $(COMMON)
 	$(call run,bhs_top fill and final database,$(TOP_STAGE) flow/finish.tcl,$(TOP)/logs/10_finish.log)
 
 $(TOP)/final.gds: $(call src,flow/stream.py) $(TOP)/final.def $(DEC)/final.gds
