@@ -8,8 +8,8 @@ SIGNOFF_OUT := build/signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory dec-final || status=1; \
-	signoff run signoff/bhs_dec.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bhs_dec || status=1; \
+	signoff run signoff/bhs_dec.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bhs_dec || status=1; \
 	$(MAKE) --no-print-directory dec-views top-final || status=1; \
-	signoff run signoff/bhs_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bhs_top || status=1; \
+	signoff run signoff/bhs_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bhs_top || status=1; \
 	$(MAKE) --no-print-directory -k own-checks sim-checks || status=1; \
 	exit $$status
