@@ -8,7 +8,7 @@ set role $::env(ROLE)
 # Parasitics from the stage's own wiring: extracted once routed, else the router's or the
 # placement's estimate
 set parasitics [dict get {5_place placement 6_repair placement 7_cts placement 7_hold placement
-  8_groute global_routing 9_route extracted 10_eco extracted final extracted} $stage]
+  8_groute global_routing 9_route extracted final extracted} $stage]
 load_stage $out/$stage.odb $role $parasitics 0
 
 set report $out/reports/${stage}_$role.txt
