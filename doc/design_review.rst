@@ -79,8 +79,10 @@ shows the result. "Planned" means the run does not exist yet.
        area set at RTL freeze hold the planned size. The SDC sets 50 ps on clock
        paths, which sign-off's electrical check holds at every corner. The derate is
        written by the grade set-up that every SDC reads.
-     - Sign-off electrical check at SS and FF (planned, after routing), and the
-       timing run records showing the derates in force (planned)
+     - Sign-off electrical check at SS and FF, *bhs_dec: sign-off of the second
+       build*: 298 pins over 80 ps at SS and 54 at FF. Clock pins at SS and FF
+       (``checks/clock_transition.py``) and the run records showing the derates in
+       force are still planned
    * - R6
      - A code-table write during decoding took one of the decoder's own cycles on the
        single-port edge table, and the decoder's rewrite then restored the old column
@@ -98,9 +100,10 @@ shows the result. "Planned" means the run does not exist yet.
        edges, which leaves about 400 wires for about 700 tracks.
      - Trial global route of the placed top, *bhs_top: first placement on the placed
        partition's views*: no overflow on any layer and no congested cell in the
-       central channel (``make top-groute``). The map is drawn by
-       ``flow/congestion_image.tcl`` (``make top-route``), and has not been drawn on
-       a routed top yet.
+       central channel (``make top-groute``). Global route of the top after its clock
+       tree and hold repair, *bhs_top: first build to GDS*: no overflow on any layer,
+       and the map drawn by ``flow/congestion_image.tcl`` shows the channel busy but
+       short of overflow.
    * - R8
      - Ageing only the late data cells missed the ageing of the launch clock in setup,
        up to 12 ps on a 300 ps unshared launch branch.
@@ -121,7 +124,9 @@ shows the result. "Planned" means the run does not exist yet.
        repair, global and detailed route*: with the SRAM clocks on buffers of their
        own, hold repair added 6,488 instances (1,599 hold buffers by the resizer's
        count). The worst misses left (-80.3 ps) are at the partition's input ports.
-       How many of the buffers sit at SRAM inputs was not counted.
+       How many of the buffers sit at SRAM inputs was not counted. The second build,
+       *bhs_dec: second build to GDS, with the input hold budget*, added 6,314 and
+       left +0.4 ps with both corners loaded.
    * - R10
      - A 39-circulant layer followed by a 38-circulant one collided for a cycle on the
        FIFO read port and the posterior write port.

@@ -127,3 +127,30 @@ out tap cells. Each record names the commit that it ran on.
      - n/a
      - see the record
      - n/a
+   * - :doc:`dec_route_second`
+     - bhs_dec
+     - detailed route, fill and GDS (input hold budget, SRAM clock buffers)
+     - -9.0 (extracted)
+     - -15.5
+     - -16.8 (extracted)
+     - 0
+     - 0 (router)
+     - 53.9% of the core
+   * - :doc:`top_route_second`
+     - bhs_top
+     - global route; detailed route not finished
+     - -130.0 (global route, scan-enable pins)
+     - -2,817
+     - +7.4 (FF alone, after hold repair)
+     - 0
+     - not run
+     - 64.6% of the L core, 22,295 cells placed
+   * - :doc:`dec_signoff_second`
+     - bhs_dec
+     - full sign-off run
+     - -9.0
+     - -15.5
+     - -16.8
+     - n/a
+     - see the record
+     - n/a

@@ -76,3 +76,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement; scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's clock gates open on scan_en during shift, so scan_mode only completes the scan interface that the top drives into every partition"

@@ -17,36 +17,35 @@ The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specificat
 
 ## Status
 
-Both levels are synthesized and placed at 1.111 ns with their scan chains. The partition
-(RTL of commit d68fe02) has been through its clock tree, hold repair, routing and fill to
-GDS with the flow as of commit f38eefd, and sign-off has run on it once in full. The top
-has been through its clock tree and global route on views of the partition's
-global-routed database, on RTL that has changed since (commit 802cf80), and has no GDS.
-Nothing is signed off. The table gives each target of the specification against what
-the named run measured.
+Both levels have been taken through the whole flow. The partition (RTL of commit
+d68fe02, flow of commit 9c3153b) was built again from its floorplan to GDS by `make`, and
+`signoff run` has run on it in full. The top (RTL of commit 802cf80) went through
+placement, its clock tree, hold repair and global route under `make`, on views of the
+first routed partition. Its detailed route ran out of time and memory twice beside the
+partition's, and a third, cut to the router's first pass, is recorded in
+[runs/top_route_second.rst](runs/top_route_second.rst) with what followed. Nothing is
+signed off. The table gives each target of the specification against what the named run
+measured.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit d68fe02 |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit b8be04a |
-| bench runs | all pass | 11 of 11 (`bhs_dec`), 9 of 9 (`bhs_top`) | `signoff --only bench`, commits d68fe02 and b8be04a |
-| line and branch coverage | 90% | 99.6% and 98.2% (`bhs_dec`, commit a2bb5e6); 98.7% and 97.1% (`bhs_top`, commit f24c19d) | `signoff --only coverage` |
+| bench runs | all pass | 14 of 14 items (`bhs_dec`, second build's sign-off) | `signoff run signoff/bhs_dec.toml` |
+| line and branch coverage | 90% | 99.6% and 98.2% (`bhs_dec`); 98.7% and 97.1% (`bhs_top`, commit f24c19d) | `signoff --only coverage` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 20 (`bhs_dec`, commit d68fe02), 26 and 18 (`bhs_top`, commit d621060) | `signoff --only mutants` |
-| partition cells | about 26,000 (limit ceiling 52,000) | 66,004 synthesized, 78,252 placed, 86,340 after hold repair | [runs/dec_place_nf.rst](runs/dec_place_nf.rst), [runs/dec_route_first.rst](runs/dec_route_first.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 22,719 placed with scan | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
-| placed WNS at SS, `bhs_dec` (trial target -56 ps) | 0 at sign-off | +1.0 ps after repair (commit d68fe02); +0.1 ps after global route and repair | [runs/dec_route_first.rst](runs/dec_route_first.rst) |
-| placed WNS at SS, `bhs_top` (trial target -56 ps) | 0 at sign-off | -28.7 ps (commit e9b97cf, on the placed partition's views) | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
-| setup and hold, routed | 0 | `bhs_dec` sign-off: setup -3.0 ps at SS (2 endpoints); hold -111 ps at SS, -84 ps at FF on 306 to 308 input-port endpoints | `signoff run signoff/bhs_dec.toml`, [runs/dec_route_first.rst](runs/dec_route_first.rst) |
-| partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 51.3% placed, 54.0% routed | `checks/utilization.py`, [runs/dec_route_first.rst](runs/dec_route_first.rst) |
+| partition cells | about 26,000 (ceiling 52,000) | 66,004 synthesized, 78,252 placed, about 86,200 after hold repair | [runs/dec_route_second.rst](runs/dec_route_second.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 22,295 placed with scan | [runs/top_route_second.rst](runs/top_route_second.rst) |
+| setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | sign-off of the second build, [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 53.9% routed | `checks/utilization.py`, [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | channels between partitions | at most 12 um | 11.95 to 12.02 um | `checks/channels.py` on the placed top |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 16 of 193 to 232 (`bhs_top`) | `checks/floorplan_targets.py`, `checks/scan_shift.py` |
-| SLVT share | at most 25% of instances | 16.0% (`bhs_dec` after hold repair), 7.8% (`bhs_top` placed) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition: 9 pins up to 1.7 ps over 80 ps after placement; top: 49 pins, 4 of them long channel repeaters at about 303 ps | [runs/top_place_scan.rst](runs/top_place_scan.rst) |
-| global-route overflow | none, none in the central channel | partition 0; top 0 on the earlier trial | [runs/dec_route_first.rst](runs/dec_route_first.rst), [runs/top_place_first.rst](runs/top_place_first.rst) |
-| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation; sign-off's routing, DRC, LVS and grid checks pass | [runs/dec_signoff_first.rst](runs/dec_signoff_first.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.7% on M5 and M6 (`bhs_dec` routed); top not routed | `checks/clock_trunk.py` |
-| static IR drop | 2% (1% a level) | not measured: the partition's final netlist does not read in sign-off (scan-enable tree naming, fixed for the next build) | [runs/dec_signoff_first.rst](runs/dec_signoff_first.rst) |
-| scan shift, every chain | all shift | 42 of 42 chains of the routed partition, 290 to 291 cycles | `checks/scan_shift.py` |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 16 of 193 to 232 (`bhs_top`) | `checks/scan_chains.py`, `checks/scan_shift.py` |
+| SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps | sign-off of the second build |
+| global-route overflow | none, none in the central channel | partition 0; top 0 on every layer | [runs/dec_route_second.rst](runs/dec_route_second.rst), [runs/top_route_second.rst](runs/top_route_second.rst) |
+| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation, sign-off's LVS and grid pass | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec` routed) | `checks/clock_trunk.py` |
+| scan shift, every chain | all shift | 42 of 42 chains of the second routed partition | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -54,17 +53,14 @@ What is closed: the specification, the interface document and the review table; 
 reference model and its vectors; the full RTL of both levels with both benches passing,
 coverage over 90% and the mutant bars met at both levels; constraints by level and mode
 that pass sign-off's early run; the flow from RTL to GDS at both levels (`make dec-final`,
-`make top-final`, `make signoff`), which has run to GDS on the partition and through
-global route on the top; the project's own checks (`make own-checks`, `make sim-checks`, each with
-its negative run), tried on the placed and hold-repaired databases.
+`make top-final`, `make signoff`); the project's own checks (`make own-checks`, `make
+sim-checks`, each with its negative run).
 
-What is open: the partition's input ports miss hold by up to 111 ps, because the input
-budget leaves a window that the hold buffers needed at FF overrun at SS (the record gives
-the cause and the fix to try); the partition's final netlist gave a tree buffer and its
-net one name, which stopped sign-off's netlist checks (fixed in the flow, not yet
-rebuilt); the partition holds three times the estimated cells; the top has not been
-routed to the end; RTL freeze is not declared. Figures in
-this file come from the runs named in the table; the layout pictures are those runs' own.
+What is open: the top's detailed route to the end and its sign-off; the partition's last
+setup, hold and slew misses, for which an ECO stage that routes only the changed nets is
+still to be written (the first attempt rerouted every net); the partition's utilization
+and cell count; RTL freeze. Figures in this file come from the runs named in the table;
+the layout pictures are those runs' own.
 
 ## Layout of the repository
 
