@@ -101,7 +101,7 @@ shows the result. "Planned" means the run does not exist yet.
      - Trial global route of the placed top, *bhs_top: first placement on the placed
        partition's views*: no overflow on any layer and no congested cell in the
        central channel (``make top-groute``). Global route of the top after its clock
-       tree and hold repair, *bhs_top: first build to GDS*: no overflow on any layer,
+       tree and hold repair, *bhs_top: second clock tree and global route, detailed route unfinished*: no overflow on any layer,
        and the map drawn by ``flow/congestion_image.tcl`` shows the channel busy but
        short of overflow.
    * - R8

@@ -1,20 +1,45 @@
-bhs_top: first build to GDS
-===========================
+bhs_top: second clock tree and global route, detailed route unfinished
+======================================================================
 
-.. image:: img/bhs_top_final.png
+.. image:: img/bhs_top_place_second.png
    :width: 500
 
 The top of commit 802cf80 (RTL unchanged since) went from synthesis to global route under
 ``make top-route``, threads pinned at 6, on views of the first routed partition
 (:doc:`dec_route_first`, its ``final.odb`` copied aside, since the partition itself was
-being built again). The flow is that of commits 604d3bd and later. Stage times:
-placement 832 s, tree and setup repair 534 s, hold repair 197 s, global route with repair
-and antennas 1,433 s. Detailed route, the ECO stage, fill, GDS and the stage reports ran
-by hand with the committed scripts and make's command lines, because make would have
-rebuilt the views (and with them the whole top) from the partition build under way. The
-first detailed route was stopped at 16:07 at 20% of its second pass, when both levels'
-routers together left under 2.5 GB of memory free; it was started again at the same
-thread count.
+being built again). The flow is that of commit 604d3bd. Stage times: placement 832 s,
+tree and setup repair 534 s, hold repair 197 s, global route with repair and antennas
+1,433 s. The top has no detailed route yet, so no GDS and no sign-off run.
+
+Detailed route ran three times beside the partition's router and did not finish:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - threads
+     - how far
+     - why it stopped
+   * - 1
+     - 6
+     - first pass (11,897 violations), 20% of the second
+     - a memory guard beside it stopped it with under 2.5 GB of the 47 GB free, to keep the
+       partition's router alive (about 30 GB with the top's 15 GB)
+   * - 2
+     - 6, started by hand with the committed ``flow/route.tcl``
+     - passes 1 to 3 (11,897, 4,290, 2,912 violations), 40% of the fourth
+     - killed by the kernel's out-of-memory handler when the partition's ECO stage
+       started its own router
+   * - 3
+     - 9, ``-droute_end_iter 1`` in a run-time copy of the script
+     - in its second pass when this record was written
+     - the option did not stop the router after its first pass
+
+Passes 2 and 3 of attempt 2 list the usual local faults (end-of-line keep-out 1,322,
+shorts 551, metal spacing 450 and cut spacing 224 after the third pass), most of them
+on M2 to M4 and one on M7, where the top crosses the partitions. Routing both levels at once needs
+about 46 GB at the peak, so the next top route should run alone, or once the partition's
+router is past its first pass.
 
 Control clock
 -------------

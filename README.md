@@ -10,7 +10,7 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top after placement: four partitions in the west leg of the L, top logic in the south-east leg](runs/img/bhs_top_place_scan.png)
+![bhs_top after placement: four partitions in the west leg of the L, top logic in the south-east leg](runs/img/bhs_top_place_second.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
@@ -21,11 +21,13 @@ Both levels have been taken through the whole flow. The partition (RTL of commit
 d68fe02, flow of commit 9c3153b) was built again from its floorplan to GDS by `make`, and
 `signoff run` has run on it in full. The top (RTL of commit 802cf80) went through
 placement, its clock tree, hold repair and global route under `make`, on views of the
-first routed partition. Its detailed route ran out of time and memory twice beside the
-partition's, and a third, cut to the router's first pass, is recorded in
-[runs/top_route_second.rst](runs/top_route_second.rst) with what followed. Nothing is
-signed off. The table gives each target of the specification against what the named run
-measured.
+first routed partition. Its detailed route did not finish: two attempts beside the
+partition's router were stopped for memory, and a third ran out of session time
+([runs/top_route_second.rst](runs/top_route_second.rst)). So the top has no GDS and no
+sign-off run yet, and RTL freeze is not declared. Nothing is signed off. The table gives
+each target of the specification against what the named run measured. Sign-off's
+figures of each full run are kept in `runs/signoff.csv`, which `signoff run --record`
+writes.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -56,10 +58,11 @@ that pass sign-off's early run; the flow from RTL to GDS at both levels (`make d
 `make top-final`, `make signoff`); the project's own checks (`make own-checks`, `make
 sim-checks`, each with its negative run).
 
-What is open: the top's detailed route to the end and its sign-off; the partition's last
-setup, hold and slew misses, for which an ECO stage that routes only the changed nets is
-still to be written (the first attempt rerouted every net); the partition's utilization
-and cell count; RTL freeze. Figures in this file come from the runs named in the table;
+What is open: the top's detailed route to the end, its GDS and sign-off, flat timing of
+both levels and the top's own checks on its layout; the partition's last setup, hold,
+slew and clock-transition misses and its IR drop, for which an ECO stage that routes only
+the changed nets is still to be written (the first attempt rerouted every net); the
+partition's utilization and cell count; RTL freeze. Figures in this file come from the runs named in the table;
 the layout pictures are those runs' own.
 
 ## Layout of the repository
