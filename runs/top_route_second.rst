@@ -103,3 +103,11 @@ length but short of overflow (R7 of the review table):
 
 .. image:: img/bhs_top_groute_congestion.png
    :width: 500
+
+Own checks on the global-routed database
+----------------------------------------
+
+Run on ``8_groute.odb``, since there is no final database yet: channels 11.952 to 12.024 um
+(0 of 5 off), SLVT 12.9% of the top's cells, 184 chains with the partitions' (longest
+232 flops at the top), no chain fault. The trunk, transition and flat timing checks need
+the routed top and were not run.
