@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=collide",
       "+test=extreme",
-      "+test=rank"
+      "+test=rank",
+      "+test=blockswitch"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1023,6 +1023,7 @@ module bhs_top_tb;
       "collide": run_collide();
       "extreme": run_extreme();
       "rank": run_rank();
+      "blockswitch": run_blockswitch();
       default: begin
         $display("BENCH FAIL: unknown test %s", test);
         $fatal(1, "unknown test");
@@ -1758,6 +1759,124 @@ module bhs_top_tb;
     wait_reports(2);
     check_wordline(3);
     check_wordline(4);
+    check_reports();
+    check_ranking();
+  endtask
+
+  // Next block's settings written as soon as the last beat of a block is taken
+  // Firmware does not wait for the block report. Each block must still be
+  // reported with its own number and settings, and no codeword of the next
+  // block may be taken before that report, so none of its results can mix
+  // with the block being scored.
+  longint report_taken [$];
+
+  always @(posedge clk_sample)
+    if (m_axis_rpt_tvalid && m_axis_rpt_tready && m_axis_rpt_tlast)
+      report_taken.push_back(cycle + 1);
+
+  task automatic switch_settings(input int cw_per_read, input int wl_per_block, input logic [15:0] number,
+                                 input logic [31:0] threshold);
+    while (!soft_idle())
+      @(negedge clk);
+    if (cw_per_read != exp_cw_per_read)
+      reg_write(CW_PER_READ_ADDR, cw_per_read);
+    if (wl_per_block != exp_wl_per_block)
+      reg_write(WL_PER_BLOCK_ADDR, wl_per_block);
+    if (threshold != exp_threshold)
+      reg_write(THRESHOLD_ADDR, threshold);
+    reg_write(BLOCK_NUMBER_ADDR, {16'd0, number});
+    exp_cw_per_read = cw_per_read;
+    exp_wl_per_block = wl_per_block;
+    exp_block_number = number;
+    exp_threshold = threshold;
+  endtask
+
+  task automatic check_block_start(input int first_codeword, input int reports, input int next_wordline,
+                                   input string name);
+    logic [31:0] data;
+    int wrong;
+    wrong = errors;
+    reg_read(STATUS_ADDR, data);
+    if (!data[7])
+      fail($sformatf("STATUS %08h while %s waits for the previous block, expected bit 7", data, name));
+    while (report_taken.size() < reports)
+      @(negedge clk);
+    for (int i = 2 * reports - 2; i < 2 * reports; i++)
+      if (rpt_word[i] !== exp_report[i])
+        fail($sformatf("block-report word %0d = %016h when %s waits, expected %016h (block %04h, score %0d)", i,
+                       rpt_word[i], name, exp_report[i], exp_report[2 * reports - 2][63:48],
+                       exp_report[2 * reports - 2][47:16]));
+    reg_read(HIST_ADDR + 16'(32 * next_wordline), data);
+    if (data !== 32'd0)
+      fail($sformatf("HIST[%0d][0] = %08h when the block before %s was reported, expected 0", next_wordline, data, name));
+    while (soft_started <= first_codeword)
+      @(negedge clk);
+    if (soft_first_cycle[first_codeword] <= report_taken[reports - 1])
+      fail($sformatf("%s started in cycle %0d, before the previous block report was taken in cycle %0d",
+                     name, soft_first_cycle[first_codeword], report_taken[reports - 1]));
+    $display("check %s: first beat %0d cycles after the previous block report %s", name,
+             soft_first_cycle[first_codeword] - report_taken[reports - 1], errors == wrong ? "match" : "DIFFER");
+  endtask
+
+  task automatic run_blockswitch();
+    int heavy [8];
+    int light [8];
+    int first;
+    logic [31:0] data;
+
+    heavy = '{p_iter2, p_iter3, p_random, p_random + 1, p_workload, p_workload + 2, p_iter4, p_iter4 + 1};
+    light = '{p_iter1, p_iter2, p_iter1 + 1, p_iter3, p_iter2 + 1, p_iter3 + 1, p_random + 4, p_random + 5};
+    configure(1, 1, 16'h0007, 32'd1);
+    clear_statistics();
+    stream(1'b1);
+
+    // block 7 ends on two four-iteration codewords, and block 8 follows at once
+    for (int o = 0; o < 8; o++)
+      send(heavy[o], 20, o, 0);
+    switch_settings(1, 1, 16'h0008, 32'd1);
+    first = soft_started;
+    for (int o = 0; o < 8; o++)
+      send(light[(o + 1) % 8], 21, o, 0);
+    check_block_start(first, 1, 21, "block 8");
+
+    // block 9 reads each offset twice and is kept whatever its score
+    switch_settings(2, 1, 16'h0009, 32'hFFFF_FFFF);
+    first = soft_started;
+    for (int i = 0; i < 16; i++)
+      send(light[(i + 3 + i / 8) % 8], 22, i % 8, i / 8);
+    check_block_start(first, 2, 22, "block 9");
+
+    // block 10 of two wordlines is left unfinished, and the next block waits
+    // until a statistics clear drops it
+    switch_settings(1, 2, 16'h000A, 32'd1);
+    first = soft_started;
+    for (int o = 0; o < 8; o++)
+      send(heavy[7 - o], 23, o, 0);
+    check_block_start(first, 3, 23, "block 10");
+    wait_codewords(exp_codewords);
+    wait_reports(6);
+    check_wordline(20);
+    check_wordline(21);
+    check_wordline(22);
+    check_wordline(23);
+    check_reports();
+    check_ranking();
+
+    switch_settings(1, 1, 16'h000B, 32'd1);
+    first = soft_started;
+    for (int o = 0; o < 8; o++)
+      soft_send(light[o], 8'd24, 3'(o), 4'd0, 0);
+    step(400);
+    reg_read(STATUS_ADDR, data);
+    if (data[7:0] !== 8'h8F || soft_started != first)
+      fail($sformatf("STATUS %08h and %0d codewords taken after an unfinished block, expected 0000008f and none",
+                     data, soft_started - first));
+    clear_statistics();
+    for (int o = 0; o < 8; o++)
+      expect_final(light[o], 24, o, 0);
+    wait_codewords(8);
+    wait_reports(2);
+    check_wordline(24);
     check_reports();
     check_ranking();
   endtask
