@@ -39,6 +39,7 @@ module bhs_axil (
   input  logic          core_in_reset,
   input  logic [3:0]    decoder_idle,
   input  logic          cfg_held,
+  input  logic          block_waiting,
   input  logic [31:0]   codewords_done,
   input  logic [31:0]   blocks_done,
 
@@ -48,6 +49,7 @@ module bhs_axil (
   output logic [15:0]   block_number,
   output logic [2:0]    max_iterations,
   output logic [31:0]   refresh_threshold,
+  output logic          settings_written,
   output logic [383:0]  llr_table,
 
   output logic          clear_request,
@@ -334,6 +336,16 @@ module bhs_axil (
     end
   end
 
+  // Strobe for the core, which takes a new block's settings after it
+  always_ff @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      settings_written <= 1'b0;
+    end else begin
+      settings_written <= register_write && (write_index == 4'd3 || write_index == 4'd4 ||
+                                             write_index == 4'd5 || write_index == 4'd7);
+    end
+  end
+
   // Statistics clear
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -450,7 +462,7 @@ module bhs_axil (
     unique case (read_index)
       4'd0: register_value = 32'h4248_5301;
       4'd1: register_value = {23'd0, clear_busy, 7'd0, stream_enable};
-      4'd2: register_value = {25'd0, clear_busy, cfg_held, core_in_reset, decoder_idle};
+      4'd2: register_value = {24'd0, block_waiting, clear_busy, cfg_held, core_in_reset, decoder_idle};
       4'd3: register_value = {28'd0, codewords_per_read};
       4'd4: register_value = {23'd0, wordlines_per_block};
       4'd5: register_value = {16'd0, block_number};

@@ -43,7 +43,8 @@ module bhs_collect (
   input  logic          fit_ready,
   output logic [7:0]    fit_wordline,
   output logic [127:0]  fit_corrected,
-  output logic [31:0]   fit_failed
+  output logic [31:0]   fit_failed,
+  output logic          final_counted
 );
 
   // Beat inputs
@@ -420,6 +421,10 @@ module bhs_collect (
       end
     end
   end
+
+  // Every final report passes the check step once, in the cycle before its
+  // wordline goes to the fitter
+  assign final_counted = (step == STEP_CHECK);
 
   // Final reports taken
   always_ff @(posedge clk) begin

@@ -3,7 +3,8 @@
 // holds a credit, its 3-bit samples mapped to LLRs through the table row of the
 // codeword's read-retry offset. Code-table and parameter writes are broadcast to
 // all four decoders once every decoder is idle, and no codeword starts while
-// one is held.
+// one is held. The block settings are taken at the first beat of a new block,
+// and that beat waits until every earlier codeword has been scored.
 module bhs_dist (
   input  logic          clk,
   input  logic          rst_n,
@@ -20,6 +21,19 @@ module bhs_dist (
   input  logic          stream_enable,
   input  logic [383:0]  llr_table,
   input  logic [2:0]    max_iterations,
+
+  input  logic          settings_written,
+  input  logic [3:0]    codewords_per_read,
+  input  logic [8:0]    wordlines_per_block,
+  input  logic [15:0]   block_number,
+  input  logic [31:0]   refresh_threshold,
+  input  logic          final_counted,
+  input  logic          statistics_busy,
+  output logic          block_waiting,
+  output logic [3:0]    active_codewords_per_read,
+  output logic [8:0]    active_wordlines_per_block,
+  output logic [15:0]   active_block_number,
+  output logic [31:0]   active_refresh_threshold,
 
   input  logic          window_request,
   input  logic          window_select,
@@ -91,7 +105,7 @@ module bhs_dist (
     end
   end
 
-  assign start_allowed = stream_enable & ~hold_next & (|credit_next);
+  assign start_allowed = stream_enable & ~hold_next & (|credit_next) & ~(start_requested & block_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,6 +120,54 @@ module bhs_dist (
       s_axis_soft_tready <= 1'b0;
     end else begin
       s_axis_soft_tready <= (beat_count_next != 8'd0) | start_allowed;
+    end
+  end
+
+  // Block start. A write of any block setting asks for a new block, and so
+  // does a core reset. The first beat after the request takes the settings,
+  // but only once every codeword taken before it has been counted, fitted and
+  // scored, so the previous block is reported with its own settings. The
+  // request is taken on the rising edge of the write strobe, because the
+  // strobe lasts two cycles of clk. Fewer than 40 codewords can lie between
+  // the stream and the collector (one decoding, four queued reports and three
+  // report words in transit for each decoder), so in_flight has room.
+  logic       written_seen;
+  logic       start_pending;
+  logic       start_requested;
+  logic       block_start;
+  logic       final_seen;
+  logic       statistics_seen;
+  logic [5:0] in_flight;
+  logic       block_busy;
+
+  assign start_requested = start_pending | (settings_written & ~written_seen);
+  assign block_start = accept & first_beat & start_pending;
+  assign block_busy = (in_flight != 6'd0) | statistics_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_seen <= 1'b0;
+      start_pending <= 1'b1;
+      final_seen <= 1'b0;
+      statistics_seen <= 1'b0;
+      in_flight <= '0;
+      block_waiting <= 1'b0;
+    end else begin
+      written_seen <= settings_written;
+      start_pending <= start_requested & ~block_start;
+      final_seen <= final_counted;
+      statistics_seen <= statistics_busy;
+      in_flight <= in_flight + 6'(accept & first_beat) - 6'(final_seen);
+      block_waiting <= start_requested & block_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || block_start) begin
+      active_codewords_per_read <= codewords_per_read;
+      active_wordlines_per_block <= wordlines_per_block;
+      active_block_number <= block_number;
+      active_refresh_threshold <= refresh_threshold;
     end
   end
 

@@ -39,7 +39,8 @@ module bhs_fit (
   output logic [5:0]    rank_shift,
   output logic [7:0]    rank_failed,
   output logic          rank_failed_at_fit,
-  output logic          rank_last
+  output logic          rank_last,
+  output logic          busy
 );
 
   typedef enum logic [3:0] {
@@ -212,6 +213,7 @@ module bhs_fit (
   assign rank_shift = fitted_shift;
   assign rank_failed = failed_total;
   assign rank_last = block_last;
+  assign busy = (fit_step != FIT_IDLE);
 
   // Fitted-shift memory. Fixed priority at every idle point: a statistics
   // clear, then a window access, then the fitter's store. A window write is a

@@ -25,6 +25,7 @@ module bhs_rank (
   input  logic          clear_request,
   output logic          clear_done,
   output logic [31:0]   blocks_done,
+  output logic          block_open,
 
   input  logic          window_request,
   input  logic          window_select,
@@ -67,7 +68,6 @@ module bhs_rank (
   logic [8:0]  wordlines_fitted;
   logic [15:0] failed_codewords;
   logic        retire;
-  logic [15:0] block;
 
   // The score needs no saturation, because 256 wordlines of at most
   // 65,535 + 15 x 1,024 each stay far below 2^32.
@@ -96,10 +96,12 @@ module bhs_rank (
       worst_wordline <= in_wordline;
       worst_shift <= in_shift;
     end
-    if (accept && in_last) begin
-      block <= block_number;
-    end
   end
+
+  // A block is open from its first fitted wordline until its report has been
+  // taken. The distributor keeps block_number and refresh_threshold still
+  // until then.
+  assign block_open = (rank_step != RANK_ACCUMULATE) | (wordlines_fitted != 9'd0);
 
   // Ring of ranked entries, entry 0 at the comparator
   logic               list_clk;
@@ -157,7 +159,7 @@ module bhs_rank (
   logic       place;
 
   always_ff @(posedge clk) begin
-    head_listed <= entry_valid[0] & (entry_block[0] == block);
+    head_listed <= entry_valid[0] & (entry_block[0] == block_number);
     head_beaten <= entry_valid[0] & (score > entry_score[0]);
     head_lowest <= entry_valid[0] & (entry_rank[0] == 4'd15);
     head_above <= entry_rank[0] > removed_rank;
@@ -180,7 +182,7 @@ module bhs_rank (
       if (place) begin
         tail_valid = 1'b1;
         tail_rank = ahead[3:0];
-        tail_block = block;
+        tail_block = block_number;
         tail_score = score;
       end else if (head_listed) begin
         tail_valid = 1'b0;
@@ -243,7 +245,7 @@ module bhs_rank (
 
   always_ff @(posedge clk) begin
     if (rank_step == RANK_APPLY && !look && steps == 4'd15) begin
-      m_axis_rpt_tdata <= {block, score, enters ? ahead : 5'd31, action, 9'd0};
+      m_axis_rpt_tdata <= {block_number, score, enters ? ahead : 5'd31, action, 9'd0};
     end else if (report_accept && !m_axis_rpt_tlast) begin
       m_axis_rpt_tdata <= {worst_wordline, worst_shift, wordlines_fitted, failed_codewords, 25'd0};
     end

@@ -112,6 +112,14 @@ module bhs_top (
   logic [15:0]  block_number;
   logic [2:0]   max_iterations;
   logic [31:0]  refresh_threshold;
+  logic         settings_written;
+  logic         block_waiting;
+  logic [3:0]   active_codewords_per_read;
+  logic [8:0]   active_wordlines_per_block;
+  logic [15:0]  active_block_number;
+  logic [31:0]  active_refresh_threshold;
+  logic         final_counted;
+  logic         statistics_busy;
   logic [383:0] llr_table;
   logic         clear_request;
   logic [2:0]   clear_done;
@@ -152,6 +160,7 @@ module bhs_top (
     .core_in_reset(~core_rst_n),
     .decoder_idle(decoder_idle),
     .cfg_held(cfg_held),
+    .block_waiting(block_waiting),
     .codewords_done(codewords_done),
     .blocks_done(blocks_done),
     .stream_enable(stream_enable),
@@ -160,6 +169,7 @@ module bhs_top (
     .block_number(block_number),
     .max_iterations(max_iterations),
     .refresh_threshold(refresh_threshold),
+    .settings_written(settings_written),
     .llr_table(llr_table),
     .clear_request(clear_request),
     .clear_done(clear_done),
@@ -197,6 +207,18 @@ module bhs_top (
     .stream_enable(stream_enable),
     .llr_table(llr_table),
     .max_iterations(max_iterations),
+    .settings_written(settings_written),
+    .codewords_per_read(codewords_per_read),
+    .wordlines_per_block(wordlines_per_block),
+    .block_number(block_number),
+    .refresh_threshold(refresh_threshold),
+    .final_counted(final_counted),
+    .statistics_busy(statistics_busy),
+    .block_waiting(block_waiting),
+    .active_codewords_per_read(active_codewords_per_read),
+    .active_wordlines_per_block(active_wordlines_per_block),
+    .active_block_number(active_block_number),
+    .active_refresh_threshold(active_refresh_threshold),
     .window_request(window_request),
     .window_select(window_select[0]),
     .window_address(window_address[14:2]),
@@ -336,7 +358,7 @@ module bhs_top (
     .rpt_data(rpt_data),
     .rpt_last(rpt_last),
     .rpt_credit(rpt_credit),
-    .codewords_per_read(codewords_per_read),
+    .codewords_per_read(active_codewords_per_read),
     .clear_request(clear_request),
     .clear_done(clear_done[0]),
     .codewords_done(codewords_done),
@@ -361,7 +383,8 @@ module bhs_top (
     .fit_ready(fit_ready),
     .fit_wordline(fit_wordline),
     .fit_corrected(fit_corrected),
-    .fit_failed(fit_failed)
+    .fit_failed(fit_failed),
+    .final_counted(final_counted)
   );
 
   bhs_sram_sp256x256 u_hist_ram (
@@ -396,6 +419,7 @@ module bhs_top (
   logic [7:0]  rank_failed;
   logic        rank_failed_at_fit;
   logic        rank_last;
+  logic        fit_busy;
 
   bhs_fit u_fit (
     .clk(clk),
@@ -405,7 +429,7 @@ module bhs_top (
     .in_wordline(fit_wordline),
     .in_corrected(fit_corrected),
     .in_failed(fit_failed),
-    .wordlines_per_block(wordlines_per_block),
+    .wordlines_per_block(active_wordlines_per_block),
     .clear_request(clear_request),
     .clear_done(clear_done[1]),
     .window_request(window_request),
@@ -427,7 +451,8 @@ module bhs_top (
     .rank_shift(rank_shift),
     .rank_failed(rank_failed),
     .rank_failed_at_fit(rank_failed_at_fit),
-    .rank_last(rank_last)
+    .rank_last(rank_last),
+    .busy(fit_busy)
   );
 
   bhs_sram_sp256x64 u_shift_ram (
@@ -440,6 +465,8 @@ module bhs_top (
   );
 
   // Ranker and block reports
+  logic rank_open;
+
   bhs_rank u_rank (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -453,11 +480,12 @@ module bhs_top (
     .in_failed(rank_failed),
     .in_failed_at_fit(rank_failed_at_fit),
     .in_last(rank_last),
-    .block_number(block_number),
-    .refresh_threshold(refresh_threshold),
+    .block_number(active_block_number),
+    .refresh_threshold(active_refresh_threshold),
     .clear_request(clear_request),
     .clear_done(clear_done[2]),
     .blocks_done(blocks_done),
+    .block_open(rank_open),
     .window_request(window_request),
     .window_select(window_select[3]),
     .window_address(window_address[6:2]),
@@ -468,5 +496,8 @@ module bhs_top (
     .m_axis_rpt_tdata(m_axis_rpt_tdata),
     .m_axis_rpt_tlast(m_axis_rpt_tlast)
   );
+
+  // Anything between a fitted wordline and the end of its block report
+  assign statistics_busy = fit_valid | fit_busy | rank_open;
 
 endmodule
