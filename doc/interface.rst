@@ -186,9 +186,10 @@ j in ``tdata[3j + 2 : 3j]`` for bit 40(b & 1) + j. ``tuser`` is sampled on the f
 beat only and is returned in every report of the codeword as its tag.
 
 Between codewords ``tready`` is 1 only while stream enable (CTRL[0]) is set, a decoder
-holds a credit, no code-table or MAX_ITER write is held and the core domain is out of
-reset. Once the first beat of a codeword has been taken, ``tready`` stays 1 until the
-232nd has been taken, unless the core is reset.
+holds a credit, no code-table or MAX_ITER write is held, the core domain is out of
+reset and no new block waits for the previous one to be scored (see *Blocks*). Once
+the first beat of a codeword has been taken, ``tready`` stays 1 until the 232nd has
+been taken, unless the core is reset.
 
 So a codeword that has started is always taken whole, and clearing stream enable or
 holding a code-table write stops the stream at the next codeword boundary. While
@@ -217,7 +218,7 @@ until the report is taken.
    * - bits
      - field
    * - [63:48]
-     - block number (BLOCK_NUMBER when the block completed)
+     - block number (BLOCK_NUMBER as sampled at the block's first beat)
    * - [47:16]
      - score, sum of e[o*] over the block's wordlines, saturating at 2\ :sup:`32` - 1
    * - [15:11]
@@ -249,6 +250,38 @@ The action is retire when a codeword of the block failed at its wordline's fitte
 offset (failed[o*] not 0 for some wordline), else refresh when the score is at least
 REFRESH_THRESHOLD, else keep. Scores, e[o*] and the ranked list are defined in
 *Lengthwise-BHS specification*, section *Statistics, fit and ranking*.
+
+
+Blocks
+------
+
+CW_PER_READ, WL_PER_BLOCK, BLOCK_NUMBER and REFRESH_THRESHOLD are the block settings.
+The core samples all four when it takes the first beat of a block, and the block's
+fits, score, report and ranked entry use the sampled values. A block's first beat is
+the first beat taken after a write to any of the four registers, or after a core
+reset. Reads of the registers return the value last written, not the sampled one.
+
+The first beat of a new block is not taken before the previous block has been
+scored, that is, before every codeword taken earlier has been counted, every wordline
+they completed has been fitted and the previous block's report has been taken on
+``m_axis_rpt_``. Until then ``s_axis_soft_tready`` stays 0 at the codeword boundary
+and STATUS[7] is 1.
+
+Firmware follows these rules:
+
+* It writes a block's settings after the last beat of the previous block has been
+  taken and waits for the write responses before it offers the block's first beat.
+  It need not wait for the previous block's report.
+* It does not write the block settings while a block is being streamed. The block's
+  remaining codewords would wait for a block that cannot finish, or be counted under
+  the new settings.
+* It streams every codeword of a block. A block left with some wordlines fitted but
+  fewer than its WL_PER_BLOCK holds the next block back until firmware clears the
+  statistics, which drops the unfinished block without a report.
+
+Blocks that follow one another without a settings write share the settings. They are
+not separated in the stream, and the ranker closes each after WL_PER_BLOCK fitted
+wordlines.
 
 
 AXI4-Lite
@@ -312,7 +345,7 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - RO
      -
      - [3:0] decoder i idle, [4] core domain in reset, [5] code-table write held,
-       [6] clear in progress
+       [6] clear in progress, [7] a new block waits for the previous one to be scored
    * - 0x000C
      - CW_PER_READ
      - RW
@@ -327,7 +360,8 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - BLOCK_NUMBER
      - RW
      - 0
-     - [15:0] block being scanned
+     - [15:0] block being scanned. This register, CW_PER_READ, WL_PER_BLOCK and
+       REFRESH_THRESHOLD are sampled at a block's first beat (see *Blocks*)
    * - 0x0018
      - MAX_ITER
      - RW
@@ -662,7 +696,9 @@ Shared resources and order
    * - clear statistics
      - Updates, fits and window accesses wait until the clear has finished. A clear
        that meets a block report waiting on ``m_axis_rpt_`` waits until the report
-       has been taken.
+       has been taken. The clear drops an unfinished block, so a new block that
+       waits behind it starts once the clear has finished and every codeword taken
+       earlier has been counted.
    * - code-table or MAX_ITER write while decoding
      - The write is held until all four decoders are idle. Running codewords finish
        on the old table, and the next codeword uses the new one.
@@ -721,12 +757,14 @@ table and the statistics memories keep their contents, while CODEWORDS_DONE,
 BLOCKS_DONE, the wordlines-fitted count and the ranked list are cleared. A
 read-modify-write cut by the reset leaves its word either as it was or fully
 updated. Firmware clears the statistics before the stream resumes. The control
-registers and the LLR table keep their values.
+registers and the LLR table keep their values, and the next beat taken starts a
+new block with them.
 
 After a control reset the registers and the LLR table hold their reset values, so
 stream enable is 0 and MAX_ITER reads 4. Beats taken after the reset use the reset
 LLR table, even in the middle of a codeword. CODEWORDS_DONE, BLOCKS_DONE and the
-ranked list belong to the core and keep their values.
+ranked list belong to the core and keep their values. The reset is not a write of
+the block settings, so a block in flight keeps the values it sampled.
 
 The decoders always follow MAX_ITER. Whenever the register differs from the value
 last sent to them (after a write, after a core reset that set the decoders back to 4,
