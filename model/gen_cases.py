@@ -358,10 +358,8 @@ class TopCase:
         self.name = name
         self.llr_tables = llr_tables or [channel.DEFAULT_LLR] * top.OFFSETS
         self.statistics = statistics or top.Statistics()
-        self.statistics.codewords_per_read = 1
-        self.statistics.wordlines_per_block = wordlines_per_block
-        self.statistics.block_number = block_number
-        self.statistics.refresh_threshold = threshold
+        self.statistics.write_settings(codewords_per_read=1, wordlines_per_block=wordlines_per_block,
+                                       block_number=block_number, refresh_threshold=threshold)
         self.first_report = len(self.statistics.block_reports)
         self.config = [(AXIL_CW_PER_READ, 1), (AXIL_WL_PER_BLOCK, wordlines_per_block),
                        (AXIL_BLOCK_NUMBER, block_number), (AXIL_REFRESH_THRESHOLD, threshold)]
@@ -378,6 +376,7 @@ class TopCase:
         tag = top.make_tag(wordline, offset, 0)
         llr = channel.llr_from_samples(samples, self.llr_tables[offset])
         result = decoder.decode_detail(code.default_table(), llr, tag, MAX_ITERATIONS)
+        self.statistics.start_codeword()
         for word in result.reports:
             self.statistics.take(word)
         self.samples.append(np.array(samples))

@@ -137,17 +137,37 @@ class Block:
 
 
 @dataclass
+class Settings:
+    """Block settings as the core samples them at a block's first beat."""
+
+    codewords_per_read: int
+    wordlines_per_block: int
+    block_number: int
+    refresh_threshold: int
+
+
+class BlockWaits(Exception):
+    """A new block's first beat offered before the previous block was scored."""
+
+
+@dataclass
 class Statistics:
     """State of the collector, fitter and ranker after a clear, fed with report words.
 
     Wordlines are fitted in the order their last final report arrives, and a
-    block closes when wordlines_per_block wordlines have been fitted.
+    block closes when its wordlines_per_block wordlines have been fitted. The
+    four settings fields are the registers. A block uses the values sampled by
+    start_codeword at its first beat, which is the first beat after a settings
+    write or after construction (a core reset).
     """
 
     codewords_per_read: int = 1
     wordlines_per_block: int = 256
     block_number: int = 0
     refresh_threshold: int = 0x10000
+    active: Settings = None
+    start_pending: bool = True
+    in_flight: int = 0
     histogram: dict = field(default_factory=dict)
     trajectory: dict = field(default_factory=dict)
     fitted: dict = field(default_factory=dict)
@@ -157,6 +177,36 @@ class Statistics:
     block_reports: list = field(default_factory=list)
     codewords_done: int = 0
     blocks_done: int = 0
+
+    def __post_init__(self):
+        if self.active is None:
+            self.active = self.registers()
+
+    def registers(self):
+        return Settings(self.codewords_per_read, self.wordlines_per_block,
+                        self.block_number, self.refresh_threshold)
+
+    def write_settings(self, **values):
+        """AXI4-Lite writes of block settings, which ask for a new block."""
+        for name, value in values.items():
+            if name not in Settings.__dataclass_fields__:
+                raise KeyError(name)
+            setattr(self, name, value)
+        self.start_pending = True
+
+    def scored(self):
+        """Every codeword taken has been counted and no block is open in the ranker."""
+        return self.in_flight == 0 and self.block.fitted == 0
+
+    def start_codeword(self):
+        """First beat of a codeword taken from the stream."""
+        if self.start_pending:
+            if not self.scored():
+                raise BlockWaits(f"{self.in_flight} codewords in flight, "
+                                 f"{self.block.fitted} wordlines of the open block fitted")
+            self.active = self.registers()
+            self.start_pending = False
+        self.in_flight += 1
 
     def records(self, wordline):
         return self.histogram.setdefault(wordline, [Record() for _ in range(OFFSETS)])
@@ -173,9 +223,10 @@ class Statistics:
         records[offset] = histogram_update(records[offset], fields["status"],
                                            fields["iterations"], fields["corrected"])
         self.codewords_done += 1
+        self.in_flight = max(self.in_flight - 1, 0)
         count = self.outstanding.get(wordline, 0) + 1
         self.outstanding[wordline] = count
-        if count == OFFSETS * self.codewords_per_read:
+        if count == OFFSETS * self.active.codewords_per_read:
             self.outstanding[wordline] = 0
             self._fit(wordline)
 
@@ -192,19 +243,20 @@ class Statistics:
             block.worst = wordline
             block.worst_error = error
             block.worst_shift = result.shift
-        if block.fitted == self.wordlines_per_block:
+        if block.fitted == self.active.wordlines_per_block:
             self._close_block()
 
     def _close_block(self):
         block = self.block
-        rank = self.ranked.offer(self.block_number, block.score)
+        number = self.active.block_number
+        rank = self.ranked.offer(number, block.score)
         if block.retire:
             action = ACTION_RETIRE
-        elif block.score >= self.refresh_threshold:
+        elif block.score >= self.active.refresh_threshold:
             action = ACTION_REFRESH
         else:
             action = ACTION_KEEP
-        first = ((self.block_number & 0xFFFF) << 48) | (block.score << 16) | (rank << 11) | (action << 9)
+        first = ((number & 0xFFFF) << 48) | (block.score << 16) | (rank << 11) | (action << 9)
         second = ((block.worst << 56) | ((block.worst_shift & 0x3F) << 50)
                   | (block.fitted << 41) | (block.failed << 25))
         self.block_reports.append([first, second])

@@ -258,3 +258,30 @@ def test_committed_top_block_replays(table):
     assert [stats.fitted_word(w) for w in (0, 1)] == read_hex(folder / "fit.hex")
     assert [stats.trajectory_value(w) for w in (0, 1)] == read_hex(folder / "traj.hex")
     assert [w for pair in stats.block_reports for w in pair] == read_hex(folder / "block.hex")
+
+
+def test_block_settings_sampled_at_first_beat():
+    def finals(stats, wordline, corrected):
+        for offset in range(top.OFFSETS):
+            tag = top.make_tag(wordline, offset, 0)
+            stats.take(decoder.final_word(tag, decoder.STATUS_SUCCESS, 1, corrected + abs(offset - 3), 0))
+
+    stats = top.Statistics(1, 1, 7, 1)
+    for _ in range(top.OFFSETS):
+        stats.start_codeword()
+    stats.write_settings(block_number=8, wordlines_per_block=2, refresh_threshold=0xFFFFFFFF)
+    with pytest.raises(top.BlockWaits):
+        stats.start_codeword()
+    finals(stats, 20, 40)
+    assert stats.block_reports[0][0] >> 48 == 7
+    assert (stats.block_reports[0][0] >> 16) & 0xFFFFFFFF == 40
+    assert (stats.block_reports[0][0] >> 9) & 3 == top.ACTION_REFRESH
+
+    # block 8 runs on its own settings, and a write in its middle holds the stream
+    for _ in range(top.OFFSETS):
+        stats.start_codeword()
+    finals(stats, 21, 30)
+    stats.write_settings(block_number=9)
+    with pytest.raises(top.BlockWaits):
+        stats.start_codeword()
+    assert len(stats.block_reports) == 1 and stats.active.block_number == 8
