@@ -29,7 +29,7 @@ def _layer_patterns():
     return patterns
 
 
-def _assign_layers(rng):
+def _assign_layers(rng, lengths=LAYER_LENGTHS):
     patterns = _layer_patterns()
     columns = [rng.choice(patterns) for _ in range(COLUMNS)]
     degree = [0] * LAYERS
@@ -38,7 +38,7 @@ def _assign_layers(rng):
             degree[layer] += 1
 
     def cost(deg):
-        return sum(abs(d - t) for d, t in zip(deg, LAYER_LENGTHS))
+        return sum(abs(d - t) for d, t in zip(deg, lengths))
 
     current = cost(degree)
     while current:
@@ -77,6 +77,15 @@ def _assign_shifts(rng, columns):
 
 
 # Stall-free layer order
+def bubble(length, following, wrap=False):
+    """Cycles between two layers' reads. Across the iteration end the next
+    iteration's first write-back must also come after the stop decision, one
+    cycle later than the write port alone needs."""
+    if wrap:
+        return length - following + 1 if length >= following else 0
+    return max(0, length - following)
+
+
 def layer_starts(lengths):
     """First-read cycle of each layer in a stall-free iteration, and the period."""
     starts = []
@@ -84,7 +93,7 @@ def layer_starts(lengths):
     for layer, length in enumerate(lengths):
         starts.append(t)
         following = lengths[(layer + 1) % len(lengths)]
-        t += length + max(0, length - following)
+        t += length + bubble(length, following, layer == len(lengths) - 1)
     return starts, t
 
 
@@ -224,7 +233,8 @@ def schedule_cycles(table, iterations=4, latency=LATENCY):
 
     Reads issue one per cycle in schedule order. A layer whose last read is at
     cycle t writes its circulant at position p back at t + latency + p, and where
-    a layer is longer than the next the next one starts that many cycles later.
+    a layer is longer than the next the next one starts that many cycles later
+    (see bubble).
     A read waits until the last write-back of its column is at an earlier cycle.
     Iteration i's figure is the spacing of the last write-backs of layer 11 in
     iterations i - 1 and i, and iteration 1 counts from its first read.
@@ -239,7 +249,7 @@ def schedule_cycles(table, iterations=4, latency=LATENCY):
         for layer, circulants in enumerate(table):
             earliest = t + 1
             if previous_length is not None:
-                earliest += max(0, previous_length - lengths[layer])
+                earliest += bubble(previous_length, lengths[layer], layer == 0)
             for column, _ in circulants:
                 ready = last_write.get(column, -1) + 1
                 issue = max(earliest, ready)

@@ -140,6 +140,27 @@ def test_legality_rejects_each_kind(table, breach, expected):
     assert any(expected in reason for reason in reasons), reasons
 
 
+def test_bubble_table_as_committed():
+    bubble = code.parse_table((CASES / "code_bubble" / "base_matrix.txt").read_text())
+    lengths = [len(layer) for layer in bubble]
+    assert code.legal(bubble) == []
+    assert lengths[4] - lengths[5] == 14 and lengths[11] > lengths[0]
+    assert sum(lengths) <= 464
+    cycles, stalls = code.schedule_cycles(bubble)
+    assert stalls == 0
+    assert cycles[1:] == [464 + 14 + lengths[11] - lengths[0] + 1] * 3
+    assert read_hex(CASES / "code_bubble" / "cycles.hex") == [cycles[-1], cycles[0], stalls]
+
+
+def test_wrap_bubble_leaves_the_default_and_slow_tables_alone(table):
+    assert code.bubble(38, 39, wrap=True) == 0
+    assert code.bubble(38, 38, wrap=True) == 1
+    assert code.bubble(38, 36, wrap=True) == 3
+    assert code.bubble(38, 36) == 2
+    slow = code.parse_table((CASES / "code_slow" / "base_matrix.txt").read_text())
+    assert len(table[11]) < len(table[0]) and len(slow[11]) < len(slow[0])
+
+
 def test_committed_illegal_table_is_rejected():
     illegal = code.parse_table((CASES / "code_illegal" / "base_matrix.txt").read_text())
     reasons = code.legal(illegal)
@@ -197,6 +218,55 @@ def test_decoder_agrees_with_the_plain_transcription(table):
     assert literal.decode(table, llr, tag, 4) == decoder.decode(table, llr, tag, 4)
 
 
+# Unsatisfied-check count at the iteration end
+def plain_layer_sums(table, llr, snapshots):
+    """Sum of per-layer counts, each refreshed only by its own layer, at every layer 11."""
+    def layer_count(layer, posterior):
+        bits = (posterior < 0).astype(np.uint8)[code.check_indices(table[layer])]
+        return int(np.bitwise_xor.reduce(bits, axis=0).sum())
+
+    counts = [layer_count(layer, llr) for layer in range(code.LAYERS)]
+    sums = []
+    for iteration, layer, posterior in snapshots:
+        counts[layer] = layer_count(layer, posterior)
+        if layer == code.LAYERS - 1:
+            sums.append(sum(counts))
+    return sums
+
+
+def test_layer_11_reports_give_the_exact_syndrome_weight(table):
+    checked = 0
+    lagging = 0
+    for k in range(24):
+        rng = np.random.default_rng(500 + k)
+        word = encoder.default_encoder().random_codewords(rng, 1)[0]
+        rate = 0.006 + 0.001 * (k % 12)
+        llr = channel.llr_from_samples(channel.soft_samples(word, rate, 600 + k))
+        result = decoder.decode_detail(table, llr, 0, 4, trace=True)
+        passes = [decoder.describe(w) for w in result.reports if w >> 62 == 1]
+        ends = [(p, posterior) for p, (_, _, posterior) in zip(passes, result.snapshots)
+                if p["layer"] == 11]
+        plain = plain_layer_sums(table, llr, result.snapshots)
+        assert len(ends) == len(plain) == result.iterations
+        for (report, posterior), total in zip(ends, plain):
+            exact = int(code.syndrome(table, (posterior < 0).astype(np.uint8)).sum())
+            assert report["unsat"] == exact
+            checked += 1
+            lagging += total != exact
+    assert checked >= 40
+    assert lagging > 0
+
+
+def test_committed_unsat_case_tells_the_sums_apart(table):
+    folder = CASES / "dec_unsat"
+    for llr in read_llrs(folder):
+        result = decoder.decode_detail(table, llr, 0, 4, trace=True)
+        plain = plain_layer_sums(table, llr, result.snapshots)
+        exact = [decoder.describe(w)["unsat"] for w in result.reports
+                 if w >> 62 == 1 and decoder.describe(w)["layer"] == 11]
+        assert any(a != b for a, b in zip(plain, exact))
+
+
 def test_table_error_report(table):
     illegal = code.parse_table((CASES / "code_illegal" / "base_matrix.txt").read_text())
     llr = read_llrs(CASES / "code_illegal")[0]
@@ -205,7 +275,8 @@ def test_table_error_report(table):
         {"kind": "final", "tag": 0xE001, "status": 2, "iterations": 1, "corrected": 0, "unsat": 0}]
 
 
-@pytest.mark.parametrize("name", sorted(p.name for p in CASES.glob("dec_*")) + ["code_illegal", "code_slow"])
+@pytest.mark.parametrize("name", sorted(p.name for p in CASES.glob("dec_*"))
+                         + ["code_illegal", "code_slow", "code_bubble"])
 def test_committed_decoder_vectors_replay(table, name):
     folder = CASES / name
     if name.startswith("code_"):
