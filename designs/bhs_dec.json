@@ -51,6 +51,7 @@
       "+test=iterations",
       "+test=illegal",
       "+test=slowtable",
+      "+test=bubble",
       "+test=reset",
       "+test=cfgbusy",
       "+test=backpressure",

@@ -700,6 +700,11 @@ module bhs_dec_tb;
     run_case("dec_iter4", 0, 4);
     run_case("dec_fail", 1, 4);
 
+    // Iteration-end counts where a plain sum of per-layer counts would be wrong
+    load_case("dec_unsat");
+    send_all(4);
+    drain(20000);
+
     // Lower limits cut the same decodes short
     set_limit(2);
     load_case("dec_fail");
@@ -857,10 +862,10 @@ module bhs_dec_tb;
 
   // Legal table breaking the ordering rule
   // cycles.hex: steady-state iteration cycles, iteration 1, stall cycles
-  function automatic int slow_iteration_cycles();
+  function automatic int model_iteration_cycles(input string name);
     logic [31:0] figure [3];
     figure[0] = '0;
-    $readmemh({CASES, "/code_slow/cycles.hex"}, figure);
+    $readmemh({CASES, "/", name, "/cycles.hex"}, figure);
     return int'(figure[0]);
   endfunction
 
@@ -874,13 +879,38 @@ module bhs_dec_tb;
       send_codeword(k, 4);
       drain(40000);
     end
-    model_cycles = slow_iteration_cycles();
+    model_cycles = model_iteration_cycles("code_slow");
     $display("CHECK slow table: longest iteration %0d cycles over %0d measured, model schedule %0d cycles",
              longest_iteration, iterations_measured, model_cycles);
     if (iterations_measured == 0)
       fail("no iteration of the slow table was measured");
     else if (longest_iteration < model_cycles || longest_iteration > model_cycles + SLOW_MARGIN)
       fail($sformatf("slow table iteration takes %0d cycles, the model's schedule gives %0d",
+                     longest_iteration, model_cycles));
+  endtask
+
+  // Layers of 50 and 36 circulants in a row, and layer 11 longer than layer 0.
+  // The table never stalls, so the iteration takes exactly the model's cycles.
+  task automatic test_bubble();
+    int model_cycles;
+    load_table("code_bubble");
+    load_case("code_bubble");
+    credit_mode = CREDIT_FULL;
+    longest_iteration = 0;
+    iterations_measured = 0;
+    for (int k = 0; k < case_codewords; k++) begin
+      send_codeword(k, 4);
+      drain(20000);
+    end
+    send_all(4);
+    drain(40000);
+    model_cycles = model_iteration_cycles("code_bubble");
+    $display("CHECK bubble table: longest iteration %0d cycles over %0d measured, model schedule %0d cycles",
+             longest_iteration, iterations_measured, model_cycles);
+    if (iterations_measured == 0)
+      fail("no iteration of the bubble table was measured");
+    else if (longest_iteration != model_cycles)
+      fail($sformatf("bubble table iteration takes %0d cycles, the model's schedule gives %0d",
                      longest_iteration, model_cycles));
   endtask
 
@@ -1194,6 +1224,7 @@ module bhs_dec_tb;
       "iterations": test_iterations();
       "illegal": test_illegal();
       "slowtable": test_slowtable();
+      "bubble": test_bubble();
       "reset": test_reset();
       "cfgbusy": test_cfgbusy();
       "backpressure": test_backpressure();
