@@ -69,6 +69,7 @@
       "+test=rstcore",
       "+test=rstctl",
       "+test=rstboth",
+      "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy",
       "+test=backpressure",
       "+test=collide",

@@ -6,12 +6,12 @@ CI := build/ci
 SIGNOFF_JOBS ?= 4
 CI_RESULTS := $(CI)/results.txt
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-targets ci-negative
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-targets ci-negative ci-bench-negative
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
 	@status=0; \
 	( $(MAKE) --no-print-directory ci-function > $(CI)/function.log 2>&1; echo $$? > $(CI)/function.status ) & \
-	for step in ci-model ci-flow ci-early ci-targets ci-negative; do \
+	for step in ci-model ci-flow ci-early ci-targets ci-negative ci-bench-negative; do \
 	  if $(MAKE) --no-print-directory $$step; then echo "$$step passed" >> $(CI_RESULTS); \
 	  else echo "$$step failed" >> $(CI_RESULTS); status=1; fi; \
 	done; \
@@ -61,3 +61,7 @@ ci-negative: ci-targets
 	grep -q "FAIL  scan pins" $(CI)/bad_targets.log
 	DESIGN=bhs_dec OUT=$(DEC) BAD=$(CI)/bad_flow openroad -no_init -exit checks/bad_flow_inputs.tcl > $(CI)/bad_flow.log 2>&1
 	grep -c "^caught" $(CI)/bad_flow.log | grep -qx 4
+
+# The bench's schedule assertions and power-up run each fail on a broken copy of the RTL
+ci-bench-negative:
+	python3 checks/bench_negative.py --out $(CI)/bench_negative

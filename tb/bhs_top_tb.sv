@@ -836,6 +836,30 @@ module bhs_top_tb;
     axil_checked = 1'b1;
   endtask
 
+  // Both resets released on the same clk edge, as at power-up. Run with
+  // +verilator+rand+reset+1 every register starts at 1, the control reset
+  // synchronizer and the AXI4-Lite state among them, and ctl_clk has no edge
+  // until the divider runs.
+  task automatic power_up_together();
+    longint released_at;
+    rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    step(20);
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    released_at = cycle;
+    while (cycle < released_at + 40) begin
+      step();
+      if (s_axis_soft_tready)
+        fail("s_axis_soft_tready after the power-up release before stream enable was set");
+      if (m_axis_rpt_tvalid)
+        fail("m_axis_rpt_tvalid after the power-up release");
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail("an AXI4-Lite response after the power-up release with no request");
+    end
+    axil_checked = 1'b1;
+  endtask
+
   task automatic check_reset_registers(input string when);
     logic [31:0] data;
     reg_expect(ID_ADDR, ID_VALUE, {"ID ", when});
@@ -1008,7 +1032,10 @@ module bhs_top_tb;
     $display("test %s, clk period %0.3f ns", test, period_ns);
     load_pool();
     expect_clear();
-    power_up();
+    if (test == "powerup")
+      power_up_together();
+    else
+      power_up();
     check_reset_registers("after power-up");
     load_code_table(test == "rank");
 
@@ -1018,6 +1045,7 @@ module bhs_top_tb;
       "rstcore": run_rstcore();
       "rstctl": run_rstctl();
       "rstboth": run_rstboth();
+      "powerup": run_powerup();
       "cfgbusy": run_cfgbusy();
       "backpressure": run_backpressure();
       "collide": run_collide();
@@ -1498,6 +1526,46 @@ module bhs_top_tb;
     stream(1'b1);
     for (int o = 1; o < 8; o++)
       send(order[(o + 6) % 8], 90, o, 0);
+    wait_codewords(8);
+    wait_reports(2);
+    check_wordline(90);
+    check_reports();
+    check_ranking();
+  endtask
+
+  // After the joint power-up release every register is as after reset, and
+  // the port and the core work as usual
+  task automatic run_powerup();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          order [8];
+
+    reg_read(STATUS_ADDR, data);
+    if (data[6:0] !== 7'h0F)
+      fail($sformatf("STATUS reads %08h after power-up, expected 0000000f", data));
+    for (int k = 0; k < 16; k++) begin
+      reg_expect(RANK_ADDR + 16'(8 * k), 32'd0, $sformatf("RANK_BLOCK[%0d] after power-up", k));
+      reg_expect(RANK_ADDR + 16'(8 * k + 4), 32'd0, $sformatf("RANK_SCORE[%0d] after power-up", k));
+    end
+    for (int o = 0; o < 8; o++)
+      for (int s = 0; s < 8; s++)
+        reg_expect(LLR_ADDR + 16'(4 * (8 * o + s)), {26'd0, DEFAULT_LLR[6 * s +: 6]},
+                   $sformatf("LLR[%0d][%0d] after power-up", o, s));
+    axil_write(16'h0030, 32'h1, response);
+    if (response !== SLVERR)
+      fail($sformatf("write to 0030 answered %b after power-up, expected SLVERR", response));
+    reg_write(BLOCK_NUMBER_ADDR, 32'h0000BEEF);
+    reg_expect(BLOCK_NUMBER_ADDR, 32'h0000BEEF, "BLOCK_NUMBER written after power-up");
+    axil_read(HIST_ADDR + 16'(32 * 89), data, response);
+    if (response !== OKAY)
+      fail($sformatf("HIST read answered %b after power-up", response));
+
+    configure(1, 1, 16'h00D5, 32'h00000500);
+    clear_statistics();
+    order = '{p_iter2, p_iter3, p_random, p_iter1, p_random + 1, p_iter3 + 1, p_zero + 1, p_iter4};
+    stream(1'b1);
+    for (int o = 0; o < 8; o++)
+      send(order[o], 90, o, 0);
     wait_codewords(8);
     wait_reports(2);
     check_wordline(90);

@@ -504,24 +504,33 @@ module bhs_dec #(
   );
 
   // Schedule assertions
+  // They wait for the first reset, because a bench may start every register
+  // at 1 as at power-up.
+  logic unchecked;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      unchecked <= 1'b0;
+  end
+
   // The stop is decided from the syndrome in the cycle after an iteration's
   // last write-back, so no write-back of the next iteration may reach the
   // posterior memory in that cycle, and none at all once the codeword stops.
-  stop_before_next_iteration: assert property (@(posedge clk) disable iff (reset)
+  stop_before_next_iteration: assert property (@(posedge clk) disable iff (reset || unchecked)
     w2_valid && w2_iteration_end |=> check_valid && !check_load && !w2_valid);
 
-  nothing_after_stop: assert property (@(posedge clk) disable iff (reset)
+  nothing_after_stop: assert property (@(posedge clk) disable iff (reset || unchecked)
     w2_valid |-> !$past(stop_now) && !$past(stop_now, 2) && !$past(stop_now, 3));
 
-  nothing_during_sweep: assert property (@(posedge clk) disable iff (reset)
+  nothing_during_sweep: assert property (@(posedge clk) disable iff (reset || unchecked)
     r0_sweep |-> !w2_valid);
 
   // A layer's FIFO reads start only after the last one of the layer before,
   // and load beats never meet a write-back on the posterior write port.
-  one_layer_on_fifo: assert property (@(posedge clk) disable iff (reset)
+  one_layer_on_fifo: assert property (@(posedge clk) disable iff (reset || unchecked)
     layer_read_done |=> !w1_valid || layer_written);
 
-  one_source_on_write_port: assert property (@(posedge clk) disable iff (reset)
+  one_source_on_write_port: assert property (@(posedge clk) disable iff (reset || unchecked)
     !(load_valid && w1_valid));
 
 endmodule
