@@ -2,7 +2,10 @@
 
 import numpy as np
 
-DEFAULT_LLR = (15, 10, 6, 2, -2, -6, -10, -15)
+from model import decoder
+
+LLR_LIMIT = decoder.CHANNEL_LIMIT
+DEFAULT_LLR = (7, 6, 4, 2, -2, -4, -6, -7)
 
 
 def stored_llr(value):
@@ -10,7 +13,7 @@ def stored_llr(value):
     value = int(value) & 0x3F
     if value >= 32:
         value -= 64
-    return max(value, -31)
+    return min(max(value, -LLR_LIMIT), LLR_LIMIT)
 
 
 def llr_from_samples(samples, table=DEFAULT_LLR):

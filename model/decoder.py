@@ -7,6 +7,8 @@ import numpy as np
 from model import code
 
 LIMIT = 31
+CHANNEL_LIMIT = 7
+EXTRINSIC_LIMIT = 6
 OFFSET = 1
 
 STATUS_SUCCESS = 0
@@ -14,8 +16,24 @@ STATUS_FAILURE = 1
 STATUS_TABLE_ERROR = 2
 
 
+@dataclass(frozen=True)
+class Limits:
+    """Saturation of the channel LLRs at load and of the extrinsic magnitudes.
+
+    With a column in at most four layers, 7 + 4 x 6 = 31, so sat31 never cuts a
+    posterior and every posterior stays its channel LLR plus its extrinsics.
+    """
+
+    channel: int = CHANNEL_LIMIT
+    extrinsic: int = EXTRINSIC_LIMIT
+
+
 def sat31(x):
     return np.clip(x, -LIMIT, LIMIT)
+
+
+def load_llr(llr, limits=Limits()):
+    return np.clip(llr, -limits.channel, limits.channel)
 
 
 def pass_word(tag, iteration, layer, corrected, unsat):
@@ -84,21 +102,25 @@ def _check_decodable(table, llr, max_iterations):
             appearances[column] += 1
     if not all(1 <= count <= code.WEIGHT for count in appearances):
         raise ValueError("every column must appear 1 to 4 times")
-    if llr.shape != (code.N,) or llr.min() < -LIMIT or llr.max() > LIMIT:
-        raise ValueError("LLRs must be 9280 values in -31..31")
+    if llr.shape != (code.N,) or llr.min() < -LIMIT - 1 or llr.max() > LIMIT:
+        raise ValueError("LLRs must be 9280 values in -32..31")
     if not 1 <= max_iterations <= 7:
         raise ValueError("maximum iterations must be 1..7")
 
 
-def decode_detail(table, llr, tag=0, max_iterations=4, trace=False):
-    """Decode with the full outcome; trace keeps the posteriors after every layer pass."""
+def decode_detail(table, llr, tag=0, max_iterations=4, trace=False, limits=Limits()):
+    """Decode with the full outcome.
+
+    trace keeps the posteriors and every layer's current extrinsics after each
+    layer pass.
+    """
     llr = np.asarray(llr, dtype=np.int64)
     _check_decodable(table, llr, max_iterations)
     indices = [code.check_indices(circulants) for circulants in table]
     columns = [np.array([column for column, _ in circulants]) for circulants in table]
     lanes = np.arange(code.Z)
     channel = (llr < 0).reshape(code.COLUMNS, code.Z)
-    posterior = llr.copy()
+    posterior = load_llr(llr, limits)
 
     def layer_unsat(layer):
         hard = (posterior < 0).astype(np.uint8)
@@ -144,7 +166,7 @@ def decode_detail(table, llr, tag=0, max_iterations=4, trace=False):
             # New extrinsic and posterior
             positions = np.arange(len(table[layer]))[:, None]
             chosen = np.where(positions == first[None, :], second, minimum)
-            reduced = np.maximum(chosen - OFFSET, 0)
+            reduced = np.minimum(np.maximum(chosen - OFFSET, 0), limits.extrinsic)
             new = np.where(parity[None, :] ^ sign, -reduced, reduced)
             posterior[index] = sat31(prior + new)
             extrinsic[layer] = new
@@ -156,7 +178,8 @@ def decode_detail(table, llr, tag=0, max_iterations=4, trace=False):
                 unsat = [layer_unsat(k) for k in range(code.LAYERS)]
             reports.append(pass_word(tag, iteration, layer, int(read_count.sum()), sum(unsat)))
             if trace:
-                snapshots.append((iteration, layer, posterior.copy()))
+                snapshots.append((iteration, layer, posterior.copy(),
+                                  [None if e is None else e.copy() for e in extrinsic]))
 
         total = sum(unsat)
         iteration_end.append(total)
@@ -167,6 +190,6 @@ def decode_detail(table, llr, tag=0, max_iterations=4, trace=False):
     return Result(reports, STATUS_FAILURE, max_iterations, posterior, iteration_end, snapshots)
 
 
-def decode(table, llr, tag=0, max_iterations=4):
+def decode(table, llr, tag=0, max_iterations=4, limits=Limits()):
     """Report words (64-bit integers) of one codeword, in the order they are sent."""
-    return decode_detail(table, llr, tag, max_iterations).reports
+    return decode_detail(table, llr, tag, max_iterations, limits=limits).reports

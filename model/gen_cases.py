@@ -157,9 +157,9 @@ def zero_case(table):
     case = DecoderCase("dec_zero", table)
     rng = np.random.default_rng(77)
     enc = encoder.default_encoder()
-    case.add(np.full(code.N, 15, dtype=np.int64), 0x0000)
+    case.add(np.full(code.N, channel.DEFAULT_LLR[0], dtype=np.int64), 0x0000)
     word = enc.random_codewords(rng, 1)[0]
-    magnitude = rng.choice([2, 6, 10, 15], size=code.N)
+    magnitude = rng.choice(channel.DEFAULT_LLR[:4], size=code.N)
     case.add(np.where(word == 1, -magnitude, magnitude), 0xFFFF)
     word = enc.random_codewords(rng, 1)[0]
     case.add(np.where(word == 1, -1, 31), 0x5A5A)
@@ -196,12 +196,12 @@ def extreme_case(table):
     llr[flips] = -llr[flips]
     case.add(llr, 0x0001)
 
-    # Every LLR at -31
-    case.add(np.full(code.N, -31, dtype=np.int64), 0xFFFE)
+    # Every LLR at -31 or -32
+    case.add(np.where(np.arange(code.N) % 2 == 0, -31, -32), 0xFFFE)
 
     assert first.status == 0 and first.iterations >= 1
     assert second.status == 0 and second.iterations >= 1
-    assert all(np.abs(llr).max() == 31 for llr in case.llrs)
+    assert all(np.abs(llr).max() >= 31 for llr in case.llrs)
     return case
 
 

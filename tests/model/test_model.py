@@ -168,10 +168,14 @@ def test_generator_check_fails_on_a_damaged_generator(table):
 def test_saturation_of_minus_32():
     assert decoder.sat31(-32) == -31
     assert decoder.sat31(40) == 31
-    assert channel.stored_llr(0x20) == -31
-    assert channel.stored_llr(-32) == -31
-    assert channel.stored_llr(31) == 31
-    assert list(channel.llr_from_samples(range(8))) == [15, 10, 6, 2, -2, -6, -10, -15]
+    assert channel.stored_llr(0x20) == -7
+    assert channel.stored_llr(-32) == -7
+    assert channel.stored_llr(-8) == -7
+    assert channel.stored_llr(-7) == -7
+    assert channel.stored_llr(7) == 7
+    assert channel.stored_llr(31) == 7
+    assert list(decoder.load_llr(np.array([-32, -31, -8, -7, 0, 7, 8, 31]))) == [-7, -7, -7, -7, 0, 7, 7, 7]
+    assert list(channel.llr_from_samples(range(8))) == [7, 6, 4, 2, -2, -4, -6, -7]
 
 
 # Decoder
@@ -195,6 +199,53 @@ def test_decoder_agrees_with_the_plain_transcription(table):
     llr = read_llrs(folder)[0]
     tag = read_hex(folder / "tags.hex")[0]
     assert literal.decode(table, llr, tag, 4) == decoder.decode(table, llr, tag, 4)
+
+
+# Posteriors never clip
+def posterior_mismatches(table, llr, limits):
+    """Bits over all layer passes whose posterior is not the channel LLR plus the
+    column's current extrinsics, and how many of them have the wrong sign."""
+    indices = [code.check_indices(layer) for layer in table]
+    result = decoder.decode_detail(table, llr, 0, 4, trace=True, limits=limits)
+    mismatches = 0
+    flipped = 0
+    for _, _, posterior, extrinsics in result.snapshots:
+        expected = decoder.load_llr(llr, limits)
+        for index, messages in zip(indices, extrinsics):
+            if messages is not None:
+                expected[index] += messages
+        mismatches += int((expected != posterior).sum())
+        flipped += int(((expected < 0) != (posterior < 0)).sum())
+    return mismatches, flipped, result
+
+
+def strong_errors(seed, count):
+    """LLRs of +-31 around a codeword with count strong errors."""
+    rng = np.random.default_rng(seed)
+    word = encoder.default_encoder().random_codewords(rng, 1)[0]
+    llr = np.where(word == 1, -31, 31)
+    flips = rng.choice(code.N, size=count, replace=False)
+    llr[flips] = -llr[flips]
+    return llr
+
+
+@pytest.mark.parametrize("name", ["dec_random", "dec_iter4", "dec_workload", "dec_extreme"])
+def test_posterior_is_channel_plus_extrinsics(table, name):
+    for llr in read_llrs(CASES / name):
+        assert posterior_mismatches(table, llr, decoder.Limits())[:2] == (0, 0)
+
+
+def test_wide_limits_clip_posteriors_and_flip_bits(table):
+    # With channel and extrinsic magnitudes up to 31 and 30, twelve strong errors
+    # among saturated LLRs clip posteriors, flip bits whose messages sum to the
+    # right sign, and the codeword fails. The limits of 7 and 6 decode it.
+    llr = strong_errors(5, 12)
+    mismatches, flipped, wide = posterior_mismatches(table, llr, decoder.Limits(31, 31))
+    assert mismatches > 0 and flipped > 0
+    assert wide.status == decoder.STATUS_FAILURE
+    mismatches, flipped, kept = posterior_mismatches(table, llr, decoder.Limits())
+    assert (mismatches, flipped) == (0, 0)
+    assert kept.status == decoder.STATUS_SUCCESS
 
 
 def test_table_error_report(table):
