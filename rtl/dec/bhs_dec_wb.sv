@@ -125,13 +125,15 @@ module bhs_dec_wb #(
     logic [6:0] value;
     logic [6:0] sum;
 
-    // Both minima are reduced by the offset while the index is compared
+    // Both minima are reduced by the offset and limited to 6 while the index
+    // is compared. With channel LLRs within 7 and a column in at most four
+    // layers, a posterior then never reaches the saturation below.
     assign minimum1 = finished_minima[17*r +: 5];
     assign minimum2 = finished_minima[17*r+5 +: 5];
     assign index = finished_minima[17*r+10 +: 6];
     assign parity = finished_minima[17*r+16];
-    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : minimum1 - 5'd1;
-    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : minimum2 - 5'd1;
+    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : (minimum1 > 5'd7) ? 5'd6 : minimum1 - 5'd1;
+    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : (minimum2 > 5'd7) ? 5'd6 : minimum2 - 5'd1;
     assign reduced = (w1_position == index) ? reduced2 : reduced1;
     assign negative = parity ^ prior[6*r+5];
     assign value = {prior[6*r+5], prior[6*r +: 6]};
@@ -194,9 +196,16 @@ module bhs_dec_wb #(
   logic              mask_channel_high;
   logic              mask_meta;
   logic [HALF-1:0]   load_signs;
+  logic [3*LANES-1:0] load_llr;
 
-  for (genvar j = 0; j < HALF; j++) begin : g_load_sign
-    assign load_signs[j] = load_data[6*j+5];
+  // Channel LLRs saturated to -7..+7 at load, whatever the top sends
+  for (genvar j = 0; j < HALF; j++) begin : g_load_llr
+    logic [5:0] value;
+
+    assign value = load_data[6*j +: 6];
+    assign load_signs[j] = value[5];
+    assign load_llr[6*j +: 6] = ($signed(value) > 6'sd7) ? 6'd7 :
+                                ($signed(value) < -6'sd7) ? 6'b111001 : value;
   end
 
   always_ff @(posedge clk) begin
@@ -209,7 +218,7 @@ module bhs_dec_wb #(
 
   always_ff @(posedge clk) begin
     if (load_valid) begin
-      write_posterior <= {load_data, load_data};
+      write_posterior <= {load_llr, load_llr};
       write_channel <= load_signs;
       write_frame <= 7'd0;
       write_count <= 7'd0;
