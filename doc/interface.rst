@@ -366,8 +366,9 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - [5:0] LLR for offset o and sample s, two's complement
 
 Values outside the stated ranges of CW_PER_READ, WL_PER_BLOCK and MAX_ITER must not be
-written. A written LLR of -32 (0x20) is stored and read back as -31 (0x21). The reset
-LLR table is the same for every offset.
+written. A written LLR is stored saturated to -7 to +7, the range the decoders use,
+so it reads back as the value that decodes. For example, +15 (0x0F) is stored as +7
+(0x07) and -32 (0x20) as -7 (0x39). The reset LLR table is the same for every offset.
 
 .. list-table:: Reset LLR table
    :header-rows: 1
@@ -382,14 +383,14 @@ LLR table is the same for every offset.
      - 6
      - 7
    * - LLR
-     - +15
-     - +10
+     - +7
      - +6
+     - +4
      - +2
      - -2
+     - -4
      - -6
-     - -10
-     - -15
+     - -7
 
 Clear statistics zeroes the histogram, fitted-shift and trajectory memories, the
 outstanding-codeword counts, the ranked list, CODEWORDS_DONE and BLOCKS_DONE, and
@@ -462,7 +463,8 @@ Partition ports
    * - ``llr_data``
      - in
      - 240
-     - 40 LLRs of 6 bits, LLR j in [6j + 5 : 6j], two's complement, -31 to +31
+     - 40 LLRs of 6 bits, LLR j in [6j + 5 : 6j], two's complement, -32 to +31,
+       saturated to -7 to +7 at load
    * - ``llr_last``
      - in
      - 1

@@ -477,7 +477,7 @@ def retire_case(after):
 
 
 def extreme_top_case():
-    """LLR tables at the limits, -32 written (stored -31) and +31."""
+    """LLR tables beyond the limits, +31 and -32 written and stored as +7 and -7."""
     tables = [
         (31, 31, 31, 31, -32, -32, -32, -32),
         (31, 20, 8, 1, -1, -8, -20, -32),
