@@ -511,7 +511,7 @@ module bhs_top_tb;
   // through an LLR table, and its expected final report and iteration-end
   // unsatisfied counts are taken from the case's report words.
   localparam int CASE_CODEWORDS = 16;
-  localparam logic [47:0] DEFAULT_LLR = {6'h31, 6'h36, 6'h3A, 6'h3E, 6'h02, 6'h06, 6'h0A, 6'h0F};
+  localparam logic [47:0] DEFAULT_LLR = {6'h39, 6'h3A, 6'h3C, 6'h3E, 6'h02, 6'h04, 6'h06, 6'h07};
 
   logic [239:0] case_llr [CASE_CODEWORDS * BEATS];
   logic [63:0]  case_expect [CASE_CODEWORDS * 100];
@@ -523,6 +523,15 @@ module bhs_top_tb;
   int           pool_end_unsat [POOL][8];
 
   initial pool_size = 0;
+
+  // LLR table entry as stored, saturated to -7..+7
+  function automatic logic [5:0] stored_llr(input logic [5:0] value);
+    if ($signed(value) > 6'sd7)
+      return 6'd7;
+    if ($signed(value) < -6'sd7)
+      return 6'h39;
+    return value;
+  endfunction
 
   task automatic load_case(input string name, input logic [47:0] llr_table, output int first, output int count);
     int word;
@@ -1087,7 +1096,7 @@ module bhs_top_tb;
       address = config_writes[i][47:32];
       data = config_writes[i][31:0];
       if (address >= LLR_ADDR && address < LLR_ADDR + 16'h100)
-        reg_expect(address, data[5:0] == 6'h20 ? 32'h21 : {26'd0, data[5:0]}, $sformatf("LLR at %04h", address));
+        reg_expect(address, {26'd0, stored_llr(data[5:0])}, $sformatf("LLR at %04h", address));
     end
     $display("check %s configuration read back: %s", name, errors == wrong ? "match" : "DIFFER");
 
@@ -1186,9 +1195,9 @@ module bhs_top_tb;
     reg_expect(ID_ADDR, ID_VALUE, "ID after a write");
     reg_write(CODEWORDS_DONE_ADDR, 32'h0);
     reg_expect(CODEWORDS_DONE_ADDR, exp_codewords, "CODEWORDS_DONE after a write");
-    reg_write(LLR_ADDR + 16'(4 * 45), 32'hFFFF_FFE5);
-    reg_expect(LLR_ADDR + 16'(4 * 45), 32'h0000_0025, "LLR[5][5] undefined bits");
-    reg_write(LLR_ADDR + 16'(4 * 45), 32'h3A);
+    reg_write(LLR_ADDR + 16'(4 * 45), 32'hFFFF_FFFB);
+    reg_expect(LLR_ADDR + 16'(4 * 45), 32'h0000_003B, "LLR[5][5] undefined bits");
+    reg_write(LLR_ADDR + 16'(4 * 45), {26'd0, DEFAULT_LLR[6 * 5 +: 6]});
     check_error(1'b0, 16'h0028, "unmapped register");
     check_error(1'b0, 16'h0180, "beyond the ranked list");
     check_error(1'b0, 16'h0300, "beyond the LLR table");

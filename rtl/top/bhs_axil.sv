@@ -310,8 +310,10 @@ module bhs_axil (
   assign register_write = write_execute & write_area.registers;
   assign llr_write = write_execute & write_area.llr;
 
-  // A written -32 is kept as -31 so that every LLR has a 5-bit magnitude
-  assign llr_value = (w_data[5:0] == 6'b100000) ? 6'b100001 : w_data[5:0];
+  // A written LLR is kept saturated to -7..+7, the range the decoders use, so
+  // that firmware reads back the value that decodes
+  assign llr_value = ($signed(w_data[5:0]) > 6'sd7) ? 6'd7 :
+                     ($signed(w_data[5:0]) < -6'sd7) ? 6'b111001 : w_data[5:0];
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -348,7 +350,7 @@ module bhs_axil (
   // LLR table, reset to the nominal soft-read mapping. Every entry has its own
   // clock gate, so the only data in front of its flops is the write value or
   // the reset value of its sample.
-  localparam logic [47:0] LLR_RESET = {6'h31, 6'h36, 6'h3a, 6'h3e, 6'd2, 6'd6, 6'd10, 6'd15};
+  localparam logic [47:0] LLR_RESET = {6'h39, 6'h3a, 6'h3c, 6'h3e, 6'd2, 6'd4, 6'd6, 6'd7};
 
   logic [5:0] llr_entry [64];
 
