@@ -993,6 +993,7 @@ module bhs_top_tb;
   int p_random;
   int p_zero;
   int p_workload;
+  int p_layers;
 
   task automatic load_pool();
     int count;
@@ -1004,6 +1005,7 @@ module bhs_top_tb;
     load_case("dec_random", DEFAULT_LLR, p_random, count);
     load_case("dec_zero", DEFAULT_LLR, p_zero, count);
     load_case("dec_workload", DEFAULT_LLR, p_workload, count);
+    load_case("dec_layers", DEFAULT_LLR, p_layers, count);
   endtask
 
   initial begin
@@ -1617,7 +1619,11 @@ module bhs_top_tb;
     // up to seven leaves fields 1 to 4 as its first four iterations wrote them
     reg_write(MAX_ITER_ADDR, 32'd7);
     send(p_fail, 62, 0, 0);
-    wait_codewords(10);
+
+    // The second decoder takes a codeword whose load-time syndrome shows only
+    // outside layers 4 to 7, while the first is still busy
+    send(p_layers, 62, 1, 0);
+    wait_codewords(11);
     reg_read(HIST_ADDR + 16'(32 * 62), data);
     if (data[19:16] != 4'd1 || data[26:24] < 3'd5)
       fail($sformatf("HIST[62][0] = %08h, expected one codeword of 5 to 7 iterations", data));
