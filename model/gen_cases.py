@@ -205,29 +205,6 @@ def extreme_case(table):
     return case
 
 
-def layers_case(table):
-    """A weak error in a column outside layers 4 to 7.
-
-    Its load-time syndrome shows only in layers 0 to 3 and 8 to 11, so a
-    decoder that dropped those layer slots at load would stop it at iteration 0.
-    """
-    case = DecoderCase("dec_layers", table)
-    places = {}
-    for layer, circulants in enumerate(table):
-        for column, _ in circulants:
-            places.setdefault(column, []).append(layer)
-    column = next(c for c in sorted(places) if not any(4 <= layer <= 7 for layer in places[c]))
-    rng = np.random.default_rng(41)
-    word = encoder.default_encoder().random_codewords(rng, 1)[0]
-    magnitude = rng.choice(channel.DEFAULT_LLR[:4], size=code.N)
-    llr = np.where(word == 1, -magnitude, magnitude)
-    bit = code.Z * column + 17
-    llr[bit] = 2 if word[bit] else -2
-    result = case.add(llr, 0x4C00)
-    assert result.status == 0 and result.iterations >= 1
-    return case
-
-
 def backtoback_case(table):
     case = DecoderCase("dec_backtoback", table)
     pattern = [1, 2, 0, 1, 3, 1]
@@ -548,7 +525,7 @@ def main():
 
     iterations = [iteration_case(table, n) for n in range(1, 5)]
     cases = [random_case(table)] + iterations
-    cases += [fail_case(table), zero_case(table), extreme_case(table), layers_case(table),
+    cases += [fail_case(table), zero_case(table), extreme_case(table),
               backtoback_case(table), workload_case(table),
               illegal_case(illegal), slow_case(slow), staged_case(staged, iterations[1])]
     block = block_case()

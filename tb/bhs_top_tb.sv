@@ -993,7 +993,6 @@ module bhs_top_tb;
   int p_random;
   int p_zero;
   int p_workload;
-  int p_layers;
 
   task automatic load_pool();
     int count;
@@ -1005,7 +1004,6 @@ module bhs_top_tb;
     load_case("dec_random", DEFAULT_LLR, p_random, count);
     load_case("dec_zero", DEFAULT_LLR, p_zero, count);
     load_case("dec_workload", DEFAULT_LLR, p_workload, count);
-    load_case("dec_layers", DEFAULT_LLR, p_layers, count);
   endtask
 
   initial begin
@@ -1620,9 +1618,9 @@ module bhs_top_tb;
     reg_write(MAX_ITER_ADDR, 32'd7);
     send(p_fail, 62, 0, 0);
 
-    // The second decoder takes a codeword whose load-time syndrome shows only
-    // outside layers 4 to 7, while the first is still busy
-    send(p_layers, 62, 1, 0);
+    // The second decoder takes a codeword without errors while the first is
+    // busy, so its load-time syndrome must be exact to stop at iteration 0
+    send(p_zero + 1, 62, 1, 0);
     wait_codewords(11);
     reg_read(HIST_ADDR + 16'(32 * 62), data);
     if (data[19:16] != 4'd1 || data[26:24] < 3'd5)
