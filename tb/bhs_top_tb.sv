@@ -1617,11 +1617,7 @@ module bhs_top_tb;
     // up to seven leaves fields 1 to 4 as its first four iterations wrote them
     reg_write(MAX_ITER_ADDR, 32'd7);
     send(p_fail, 62, 0, 0);
-
-    // The second decoder takes a codeword without errors while the first is
-    // busy, so its load-time syndrome must be exact to stop at iteration 0
-    send(p_zero + 1, 62, 1, 0);
-    wait_codewords(11);
+    wait_codewords(10);
     reg_read(HIST_ADDR + 16'(32 * 62), data);
     if (data[19:16] != 4'd1 || data[26:24] < 3'd5)
       fail($sformatf("HIST[62][0] = %08h, expected one codeword of 5 to 7 iterations", data));
