@@ -400,9 +400,9 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - [5:0] LLR for offset o and sample s, two's complement
 
 Values outside the stated ranges of CW_PER_READ, WL_PER_BLOCK and MAX_ITER must not be
-written. A written LLR is stored saturated to -7 to +7, the range the decoders use,
-so it reads back as the value that decodes. For example, +15 (0x0F) is stored as +7
-(0x07) and -32 (0x20) as -7 (0x39). The reset LLR table is the same for every offset.
+written. A written LLR is stored saturated to -11 to +11, the range the decoders use,
+so it reads back as the value that decodes. For example, +15 (0x0F) is stored as +11
+(0x0B) and -32 (0x20) as -11 (0x35). The reset LLR table is the same for every offset.
 
 .. list-table:: Reset LLR table
    :header-rows: 1
@@ -417,14 +417,14 @@ so it reads back as the value that decodes. For example, +15 (0x0F) is stored as
      - 6
      - 7
    * - LLR
-     - +7
-     - +6
-     - +4
+     - +11
+     - +8
+     - +5
      - +2
      - -2
-     - -4
-     - -6
-     - -7
+     - -5
+     - -8
+     - -11
 
 Clear statistics zeroes the histogram, fitted-shift and trajectory memories, the
 outstanding-codeword counts, the ranked list, CODEWORDS_DONE and BLOCKS_DONE, and
@@ -498,7 +498,7 @@ Partition ports
      - in
      - 240
      - 40 LLRs of 6 bits, LLR j in [6j + 5 : 6j], two's complement, -32 to +31,
-       saturated to -7 to +7 at load
+       saturated to -11 to +11 at load
    * - ``llr_last``
      - in
      - 1

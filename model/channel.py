@@ -5,7 +5,7 @@ import numpy as np
 from model import decoder
 
 LLR_LIMIT = decoder.CHANNEL_LIMIT
-DEFAULT_LLR = (7, 6, 4, 2, -2, -4, -6, -7)
+DEFAULT_LLR = (11, 8, 5, 2, -2, -5, -8, -11)
 
 
 def stored_llr(value):

@@ -7,8 +7,8 @@ import numpy as np
 from model import code
 
 LIMIT = 31
-CHANNEL_LIMIT = 7
-EXTRINSIC_LIMIT = 6
+CHANNEL_LIMIT = 11
+EXTRINSIC_LIMIT = 5
 OFFSET = 1
 
 STATUS_SUCCESS = 0
@@ -20,7 +20,7 @@ STATUS_TABLE_ERROR = 2
 class Limits:
     """Saturation of the channel LLRs at load and of the extrinsic magnitudes.
 
-    With a column in at most four layers, 7 + 4 x 6 = 31, so sat31 never cuts a
+    With a column in at most four layers, 11 + 4 x 5 = 31, so sat31 never cuts a
     posterior and every posterior stays its channel LLR plus its extrinsics.
     """
 

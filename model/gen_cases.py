@@ -131,13 +131,22 @@ def outcome(status, iterations):
 
 
 def random_case(table):
+    # Noisy codewords with the outcomes that the benches build on: the first
+    # converges within two iterations, the second and the last three in three,
+    # and the third fails at four
     case = DecoderCase("dec_random", table)
-    for k in range(6):
-        _, llr = noisy_codeword(7000 + 2 * k, 0.013)
+    outcomes = [(0, 2), (0, 3), (1, 4), (0, 3), (0, 3), (0, 3)]
+    seed = 7000
+    for k, wanted in enumerate(outcomes):
+        while True:
+            _, llr = noisy_codeword(seed, 0.015)
+            seed += 2
+            result = decoder.decode_detail(table, llr, 0, case.max_iterations)
+            if (result.status, result.iterations) == wanted:
+                break
+            if seed > 7000 + 20000:
+                raise RuntimeError(f"dec_random: no codeword for {wanted}")
         case.add(llr, (0xC000 | (k * 0x0A5)) & 0xFFFF)
-    outcomes = {(r.status, r.iterations) for r in case.results}
-    assert len(outcomes) >= 3, outcomes
-    assert any(r.status == decoder.STATUS_FAILURE for r in case.results)
     return case
 
 
@@ -202,9 +211,25 @@ def extreme_case(table):
     # Every LLR at -31 or -32
     case.add(np.where(np.arange(code.N) % 2 == 0, -31, -32), 0xFFFE)
 
+    # Every value from -32 to +31 on every lane of the load beats
+    beat, lane = np.divmod(np.arange(code.N), 40)
+    case.add((beat + lane) % 64 - 32, 0x5A5A)
+
+    # Weak errors of magnitude 9 and 10 on every lane among LLRs at the channel
+    # limit, where one step of the load's saturation changes a hard decision two
+    # layers on (the codeword fails at four iterations)
+    word = enc.random_codewords(rng, 1)[0]
+    limit = decoder.CHANNEL_LIMIT
+    llr = np.where(word == 1, -limit, limit)
+    for j in range(40):
+        for k, magnitude in enumerate((limit - 2, limit - 1)):
+            bit = 40 * ((7 * j + 116 * k + 3) % 232) + j
+            llr[bit] = magnitude if word[bit] else -magnitude
+    case.add(llr, 0x0909)
+
     assert first.status == 0 and first.iterations >= 1
     assert second.status == 0 and second.iterations >= 1
-    assert all(np.abs(llr).max() >= 31 for llr in case.llrs)
+    assert all(np.abs(llr).max() >= limit for llr in case.llrs)
     return case
 
 
@@ -555,7 +580,7 @@ def retire_case(after):
 
 
 def extreme_top_case():
-    """LLR tables beyond the limits, +31 and -32 written and stored as +7 and -7."""
+    """LLR tables beyond the limits, +31 and -32 written and stored as +11 and -11."""
     tables = [
         (31, 31, 31, 31, -32, -32, -32, -32),
         (31, 20, 8, 1, -1, -8, -20, -32),

@@ -511,7 +511,7 @@ module bhs_top_tb;
   // through an LLR table, and its expected final report and iteration-end
   // unsatisfied counts are taken from the case's report words.
   localparam int CASE_CODEWORDS = 16;
-  localparam logic [47:0] DEFAULT_LLR = {6'h39, 6'h3A, 6'h3C, 6'h3E, 6'h02, 6'h04, 6'h06, 6'h07};
+  localparam logic [47:0] DEFAULT_LLR = {6'h35, 6'h38, 6'h3B, 6'h3E, 6'h02, 6'h05, 6'h08, 6'h0B};
 
   logic [239:0] case_llr [CASE_CODEWORDS * BEATS];
   logic [63:0]  case_expect [CASE_CODEWORDS * 100];
@@ -524,12 +524,12 @@ module bhs_top_tb;
 
   initial pool_size = 0;
 
-  // LLR table entry as stored, saturated to -7..+7
+  // LLR table entry as stored, saturated to -11..+11
   function automatic logic [5:0] stored_llr(input logic [5:0] value);
-    if ($signed(value) > 6'sd7)
-      return 6'd7;
-    if ($signed(value) < -6'sd7)
-      return 6'h39;
+    if ($signed(value) > 6'sd11)
+      return 6'd11;
+    if ($signed(value) < -6'sd11)
+      return 6'h35;
     return value;
   endfunction
 

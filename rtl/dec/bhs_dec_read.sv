@@ -227,15 +227,15 @@ module bhs_dec_read #(
     logic [6:0] value;
     logic [6:0] sum;
 
-    // Both minima are reduced by the offset and limited to 6 while the index
-    // is compared. With channel LLRs within 7 and a column in at most four
+    // Both minima are reduced by the offset and limited to 5 while the index
+    // is compared. With channel LLRs within 11 and a column in at most four
     // layers, a prior then never reaches the saturation below.
     assign minimum1 = old_minima[17*r +: 5];
     assign minimum2 = old_minima[17*r+5 +: 5];
     assign index = old_minima[17*r+10 +: 6];
     assign parity = old_minima[17*r+16];
-    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : (minimum1 > 5'd7) ? 5'd6 : minimum1 - 5'd1;
-    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : (minimum2 > 5'd7) ? 5'd6 : minimum2 - 5'd1;
+    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : (minimum1 > 5'd6) ? 5'd5 : minimum1 - 5'd1;
+    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : (minimum2 > 5'd6) ? 5'd5 : minimum2 - 5'd1;
     assign reduced = (r3_control.position == index) ? reduced2 : reduced1;
     assign negative = parity ^ r3_signs_old[r];
     assign value = {r3_posterior[6*r+5], r3_posterior[6*r +: 6]};

@@ -125,15 +125,15 @@ module bhs_dec_wb #(
     logic [6:0] value;
     logic [6:0] sum;
 
-    // Both minima are reduced by the offset and limited to 6 while the index
-    // is compared. With channel LLRs within 7 and a column in at most four
+    // Both minima are reduced by the offset and limited to 5 while the index
+    // is compared. With channel LLRs within 11 and a column in at most four
     // layers, a posterior then never reaches the saturation below.
     assign minimum1 = finished_minima[17*r +: 5];
     assign minimum2 = finished_minima[17*r+5 +: 5];
     assign index = finished_minima[17*r+10 +: 6];
     assign parity = finished_minima[17*r+16];
-    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : (minimum1 > 5'd7) ? 5'd6 : minimum1 - 5'd1;
-    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : (minimum2 > 5'd7) ? 5'd6 : minimum2 - 5'd1;
+    assign reduced1 = (minimum1 == 5'd0) ? 5'd0 : (minimum1 > 5'd6) ? 5'd5 : minimum1 - 5'd1;
+    assign reduced2 = (minimum2 == 5'd0) ? 5'd0 : (minimum2 > 5'd6) ? 5'd5 : minimum2 - 5'd1;
     assign reduced = (w1_position == index) ? reduced2 : reduced1;
     assign negative = parity ^ prior[6*r+5];
     assign value = {prior[6*r+5], prior[6*r +: 6]};
@@ -198,14 +198,14 @@ module bhs_dec_wb #(
   logic [HALF-1:0]   load_signs;
   logic [3*LANES-1:0] load_llr;
 
-  // Channel LLRs saturated to -7..+7 at load, whatever the top sends
+  // Channel LLRs saturated to -11..+11 at load, whatever the top sends
   for (genvar j = 0; j < HALF; j++) begin : g_load_llr
     logic [5:0] value;
 
     assign value = load_data[6*j +: 6];
     assign load_signs[j] = value[5];
-    assign load_llr[6*j +: 6] = ($signed(value) > 6'sd7) ? 6'd7 :
-                                ($signed(value) < -6'sd7) ? 6'b111001 : value;
+    assign load_llr[6*j +: 6] = ($signed(value) > 6'sd11) ? 6'd11 :
+                                ($signed(value) < -6'sd11) ? 6'b110101 : value;
   end
 
   always_ff @(posedge clk) begin

@@ -312,10 +312,10 @@ module bhs_axil (
   assign register_write = write_execute & write_area.registers;
   assign llr_write = write_execute & write_area.llr;
 
-  // A written LLR is kept saturated to -7..+7, the range the decoders use, so
+  // A written LLR is kept saturated to -11..+11, the range the decoders use, so
   // that firmware reads back the value that decodes
-  assign llr_value = ($signed(w_data[5:0]) > 6'sd7) ? 6'd7 :
-                     ($signed(w_data[5:0]) < -6'sd7) ? 6'b111001 : w_data[5:0];
+  assign llr_value = ($signed(w_data[5:0]) > 6'sd11) ? 6'd11 :
+                     ($signed(w_data[5:0]) < -6'sd11) ? 6'b110101 : w_data[5:0];
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
@@ -362,7 +362,7 @@ module bhs_axil (
   // LLR table, reset to the nominal soft-read mapping. Every entry has its own
   // clock gate, so the only data in front of its flops is the write value or
   // the reset value of its sample.
-  localparam logic [47:0] LLR_RESET = {6'h39, 6'h3a, 6'h3c, 6'h3e, 6'd2, 6'd4, 6'd6, 6'd7};
+  localparam logic [47:0] LLR_RESET = {6'h35, 6'h38, 6'h3b, 6'h3e, 6'd2, 6'd5, 6'd8, 6'd11};
 
   logic [5:0] llr_entry [64];
 

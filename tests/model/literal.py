@@ -8,12 +8,12 @@ def sat31(x):
 
 
 def reduce_magnitude(m):
-    return min(max(m - 1, 0), 6)
+    return min(max(m - 1, 0), 5)
 
 
 def decode(table, llr, tag, max_iterations):
     z = code.Z
-    posterior = [min(max(int(v), -7), 7) for v in llr]
+    posterior = [min(max(int(v), -11), 11) for v in llr]
     channel = [int(v < 0) for v in llr]
 
     def hard(n):

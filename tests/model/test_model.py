@@ -189,14 +189,14 @@ def test_generator_check_fails_on_a_damaged_generator(table):
 def test_saturation_of_minus_32():
     assert decoder.sat31(-32) == -31
     assert decoder.sat31(40) == 31
-    assert channel.stored_llr(0x20) == -7
-    assert channel.stored_llr(-32) == -7
-    assert channel.stored_llr(-8) == -7
-    assert channel.stored_llr(-7) == -7
-    assert channel.stored_llr(7) == 7
-    assert channel.stored_llr(31) == 7
-    assert list(decoder.load_llr(np.array([-32, -31, -8, -7, 0, 7, 8, 31]))) == [-7, -7, -7, -7, 0, 7, 7, 7]
-    assert list(channel.llr_from_samples(range(8))) == [7, 6, 4, 2, -2, -4, -6, -7]
+    assert channel.stored_llr(0x20) == -11
+    assert channel.stored_llr(-32) == -11
+    assert channel.stored_llr(-12) == -11
+    assert channel.stored_llr(-11) == -11
+    assert channel.stored_llr(11) == 11
+    assert channel.stored_llr(31) == 11
+    assert list(decoder.load_llr(np.array([-32, -31, -12, -11, 0, 11, 12, 31]))) == [-11, -11, -11, -11, 0, 11, 11, 11]
+    assert list(channel.llr_from_samples(range(8))) == [11, 8, 5, 2, -2, -5, -8, -11]
 
 
 # Decoder
@@ -308,7 +308,7 @@ def test_posterior_is_channel_plus_extrinsics(table, name):
 def test_wide_limits_clip_posteriors_and_flip_bits(table):
     # With channel and extrinsic magnitudes up to 31 and 30, twelve strong errors
     # among saturated LLRs clip posteriors, flip bits whose messages sum to the
-    # right sign, and the codeword fails. The limits of 7 and 6 decode it.
+    # right sign, and the codeword fails. The limits of 11 and 5 decode it.
     llr = strong_errors(5, 12)
     mismatches, flipped, wide = posterior_mismatches(table, llr, decoder.Limits(31, 31))
     assert mismatches > 0 and flipped > 0
