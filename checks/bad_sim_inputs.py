@@ -2,6 +2,7 @@
 """Broken inputs for the negative runs of the simulation checks"""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -63,6 +64,27 @@ def missing_reset(args):
     print(f"{copy}: state register of bhs_dec_ctrl without its reset")
 
 
+def early_release(args):
+    os.makedirs(args.out, exist_ok=True)
+    with open(args.files) as file:
+        files = json.load(file)["files"]
+    target = [path for path in files if os.path.basename(path) == "bhs_clk.sv"]
+    if len(target) != 1:
+        sys.exit(f"bhs_clk.sv is listed {len(target)} times in {args.files}")
+    with open(target[0]) as file:
+        text = file.read()
+    old = "ctl_release_n <= ctl_pin_rst_n & (divider_started == 3'd7);"
+    if text.count(old) != 1:
+        sys.exit(f"the control reset release found {text.count(old)} times in {target[0]}")
+    copy = os.path.join(args.out, "bhs_clk.sv")
+    with open(copy, "w") as file:
+        file.write(text.replace(old, "ctl_release_n <= ctl_pin_rst_n;"))
+    with open(os.path.join(args.out, "files.txt"), "w") as file:
+        for path in files:
+            file.write((copy if path == target[0] else path) + "\n")
+    print(f"{copy}: control reset released with its pin, before the divider runs")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -75,9 +97,13 @@ def main():
     reset = commands.add_parser("reset", help="drop a register's reset in a copy of the RTL")
     reset.add_argument("files", help="RTL file list of bhs_dec")
     reset.add_argument("out")
+    release = commands.add_parser("release", help="release the control reset before the divider runs")
+    release.add_argument("files", help="design description (design.json) of bhs_top")
+    release.add_argument("out")
     args = parser.parse_args()
+    breaks = {"chain": broken_chain, "reset": missing_reset, "release": early_release}
     try:
-        broken_chain(args) if args.command == "chain" else missing_reset(args)
+        breaks[args.command](args)
     except (scan_shift.Failure, netlist.ParseError, OSError) as error:
         sys.exit(str(error))
 

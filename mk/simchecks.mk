@@ -43,8 +43,9 @@ sim-xprop-top: $(SIM)/cells.v
 	python3 checks/reset_xprop.py --level bhs_top --files design.json --cells $(SIM)/cells.v \
 	  --out $(SIM)/xprop_top
 
-# Each check fails on a broken input: chain 7 of the partition cut in the middle, and the
-# partition controller's state register without its reset
+# Each check fails on a broken input: chain 7 of the partition cut in the middle, the
+# partition controller's state register without its reset, and the top's control reset
+# released with its pin while the divider is still held
 SIM_BAD := $(SIM)/negative
 sim-checks-negative: $(SIM)/cells.v
 	@rm -rf $(SIM_BAD) && mkdir -p $(SIM_BAD)
@@ -56,3 +57,7 @@ sim-checks-negative: $(SIM)/cells.v
 	! python3 checks/reset_xprop.py --level bhs_dec --name bhs_dec_no_reset --files $(SIM_BAD)/reset/files.txt \
 	  --cells $(SIM)/cells.v --out $(SIM_BAD)/xprop > $(SIM_BAD)/xprop.log 2>&1
 	grep -E "^CHECK reset_xprop_bhs_dec_no_reset FAIL .*cfg_ready" $(SIM_BAD)/xprop.log
+	python3 checks/bad_sim_inputs.py release design.json $(SIM_BAD)/release
+	! python3 checks/reset_xprop.py --level bhs_top --name bhs_top_early_release --files $(SIM_BAD)/release/files.txt \
+	  --cells $(SIM)/cells.v --out $(SIM_BAD)/xprop_top > $(SIM_BAD)/xprop_top.log 2>&1
+	grep -E "^CHECK reset_xprop_bhs_top_early_release FAIL .*s_axil_awready at cycle [0-9]+ \(released together\)" $(SIM_BAD)/xprop_top.log
