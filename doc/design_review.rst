@@ -6,7 +6,9 @@ decoder partitions and keeps per-wordline statistics, threshold fits and a ranke
 list of blocks at the top level. Before design work started, the architecture was
 reviewed against the requirements alone, by working concrete cases through it and
 recomputing its budgets. Every fault found is listed below with the case that shows
-it, what we changed, and the test or run that covers it.
+it, what we changed, and the test or run that covers it. A second reading of the plan
+against the requirements, after the first layouts, found R18 to R23. Each of those
+was first tested on the design as it then stood.
 
 Bench runs are named by level and plusarg (``bhs_dec`` bench run test=NAME), model
 tests by their name in the model's pytest suite, and flow runs by the report that
@@ -134,7 +136,8 @@ shows the result. "Planned" means the run does not exist yet.
      - A one-cycle bubble wherever a layer is longer than the next, so an iteration
        takes 464 to 468 cycles (465 with the default code).
      - ``bhs_dec`` bench run test=workload (FIGURE iteration_cycles against 590), and
-       an assertion on the posterior write port in the RTL (planned)
+       the assertions one_layer_on_fifo and one_source_on_write_port in ``bhs_dec``
+       (see R23)
    * - R11
      - With ready registered inside the partition, a plain valid and ready handshake
        lost or duplicated report words, and the distributor could start a codeword in
@@ -184,10 +187,83 @@ shows the result. "Planned" means the run does not exist yet.
    * - R17
      - An LLR or prior of -32 does not fit a 5-bit magnitude.
      - low
-     - Symmetric saturation at -31 and +31, and an LLR table entry of -32 is stored as
-       -31.
+     - Symmetric saturation at -31 and +31. Since R18 a written LLR table entry is
+       stored saturated to -11 to +11, so -32 is stored as -11.
      - Model test test_saturation_of_minus_32, ``bhs_dec`` bench run test=extreme,
        ``bhs_top`` bench run test=extreme
+   * - R18
+     - Posteriors and extrinsics both saturated at 31, so a clipped posterior lost
+       its history. A bit with LLR +10 and +20 from each of its four layers kept +31
+       instead of +90, and in the next iteration ended at -9 although every message
+       was positive. In the model, twelve strong errors among LLRs of 31 made a
+       codeword fail that decodes without clipping.
+     - serious
+     - Channel LLRs are saturated to -11 to +11 (by the LLR table on write and again
+       at the partition's load) and extrinsic magnitudes to 5, so a posterior is
+       exactly its LLR plus at most four extrinsics and never clips. Of the splits of
+       31 we compared in the model, 11 and 5 decoded the most codewords.
+     - Model tests test_posterior_is_channel_plus_extrinsics and
+       test_wide_limits_clip_posteriors_and_flip_bits (the old limits fail it), every
+       decoding bench run on the regenerated vectors, ``model/limits_study.py``
+   * - R19
+     - At power-up both reset pins are low, the divider is held and the control
+       domain has no clock. Released together, a control reset synchronizer that
+       powered up at 1 would let the domain start without ever seeing its reset.
+     - serious
+     - Already in the design: the control reset is released only after the divider
+       has run for seven ``clk`` cycles, so the domain sees its reset on at least two
+       ``ctl_clk`` edges.
+     - ``bhs_top`` bench run test=powerup (every register starts at 1, both pins
+       released on one edge, every control register and LLR entry read back at its
+       reset value, then decoding), and its run on a copy without the hold in
+       ``make ci-bench-negative``
+   * - R20
+     - The ranker took the block number from its register when a block's last
+       wordline was fitted. Firmware that wrote the next number as soon as the last
+       beat was taken got block 7 reported as block 8, and block 8's codewords
+       entered the statistics while block 7 was being scored.
+     - serious
+     - The distributor takes the block number and the other per-block settings at a
+       block's first beat. A settings write starts a new block, whose first beat
+       waits until the previous block's report has been taken (STATUS[7]).
+     - ``bhs_top`` bench run test=blockswitch (on the RTL before the fix, block 7 was
+       reported as block 8), model test test_block_settings_sampled_at_first_beat
+   * - R21
+     - The plan's count summed per-layer figures, each refreshed by its own layer,
+       also at an iteration end. A later layer that corrects or breaks an earlier
+       layer's checks makes the sum differ from the syndrome weight, and the
+       trajectory memory would keep the wrong figure.
+     - moderate
+     - Already in the specification: layer 11's report gives popcount(S), and every
+       per-layer figure is reset to its exact value there.
+     - Model tests test_layer_11_reports_give_the_exact_syndrome_weight and
+       test_committed_unsat_case_tells_the_sums_apart, ``bhs_dec`` bench run
+       test=iterations (case dec_unsat, where the two differ)
+   * - R22
+     - The plan dropped only the reads issued after a stop. Write-backs of the next
+       iteration could reach the posterior memory before the stop decision, and the
+       final sweep would then count a mixture of two iterations.
+     - moderate
+     - The bubble from layer 11 to layer 0 has one more cycle, so the next
+       iteration's first write-back falls in the decision cycle and is dropped on a
+       stop. The RTL did this already, and the specification now says so (464 to 469
+       cycles an iteration).
+     - Assertions stop_before_next_iteration, nothing_after_stop and
+       nothing_during_sweep in ``bhs_dec``, in every bench run of both levels;
+       ``make ci-bench-negative`` shows the first failing without the extra cycle
+   * - R23
+     - The plan allowed 512 circulants, but 116 columns in four layers hold 464, so
+       a full table puts a column in five layers, beyond the syndrome's four slots.
+       With a one-cycle bubble, a 50-circulant layer followed by a 36 collided for 13
+       cycles.
+     - moderate
+     - The legality rules put every column in 1 to 4 layers (512 is the edge table's
+       size), and the bubble after a layer is len(l) - len(l + 1) cycles.
+     - Model test test_legality_rejects_each_kind (a column in five layers),
+       ``bhs_dec`` bench run test=bubble (table code_bubble with a 50 then a 36,
+       every report word against the model, 481 cycles an iteration), assertions
+       one_layer_on_fifo and one_source_on_write_port, and ``make ci-bench-negative``
+       without the bubble
 
 The review also checked, and found sound, the memory word layouts and depths, the
 6-cycle latency, the one-cycle two-minimum loop, the single-port schedules of the
