@@ -154,3 +154,12 @@ out tap cells. Each record names the commit that it ran on.
      - n/a
      - see the record
      - n/a
+   * - :doc:`top_route_third`
+     - bhs_top
+     - detailed route, fill, GDS and sign-off (on the second partition build)
+     - -3.9 (extracted)
+     - -7.4
+     - -128.8 (FF, a scan shift path)
+     - 0
+     - 0 (router)
+     - 26,866 cells

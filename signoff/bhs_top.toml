@@ -72,3 +72,17 @@ output_ns = [0.0, 1.000]
 [power]
 sources.VDD = [["M9", 15.692, 25.0], ["M9", 15.692, 125.0], ["M9", 15.692, 225.0], ["M9", 15.692, 325.0], ["M9", 15.692, 425.0], ["M9", 135.692, 25.0], ["M9", 135.692, 125.0], ["M9", 135.692, 225.0], ["M9", 135.692, 325.0], ["M9", 135.692, 425.0], ["M9", 231.692, 25.0], ["M9", 231.692, 125.0], ["M9", 231.692, 225.0], ["M9", 231.692, 325.0], ["M9", 231.692, 425.0], ["M9", 327.692, 25.0], ["M9", 327.692, 125.0], ["M9", 327.692, 225.0], ["M9", 327.692, 325.0], ["M9", 327.692, 425.0], ["M9", 415.076, 325.0], ["M9", 415.076, 425.0], ["M9", 423.692, 25.0], ["M9", 423.692, 125.0], ["M9", 423.692, 225.0], ["M9", 519.692, 25.0], ["M9", 519.692, 125.0], ["M9", 519.692, 225.0], ["M9", 615.692, 25.0], ["M9", 615.692, 125.0], ["M9", 615.692, 225.0]]
 sources.VSS = [["M9", 84.492, 75.0], ["M9", 84.492, 175.0], ["M9", 84.492, 275.0], ["M9", 84.492, 375.0], ["M9", 180.492, 75.0], ["M9", 180.492, 175.0], ["M9", 180.492, 275.0], ["M9", 180.492, 375.0], ["M9", 276.492, 75.0], ["M9", 276.492, 175.0], ["M9", 276.492, 275.0], ["M9", 276.492, 375.0], ["M9", 372.492, 75.0], ["M9", 372.492, 175.0], ["M9", 372.492, 275.0], ["M9", 372.492, 375.0], ["M9", 468.492, 75.0], ["M9", 468.492, 175.0], ["M9", 564.492, 75.0], ["M9", 564.492, 175.0], ["M9", 684.492, 75.0], ["M9", 684.492, 175.0]]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.meta_reg"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters through a two-flop synchronizer, whose output the core takes as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_ctl_pin_sync.meta_reg"]
+modes = ["func"]
+reason = "the control reset pin is asynchronous and enters through a two-flop synchronizer in the clk domain, which holds the divider and the control domain's release"

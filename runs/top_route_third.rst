@@ -1,0 +1,110 @@
+bhs_top: third build, detailed route, GDS and sign-off
+=======================================================
+
+.. image:: img/bhs_top_final_third.png
+   :width: 600
+
+The top of commit 3ef4242 was built from synthesis to GDS on the views of the second
+routed partition (:doc:`dec_route_second`, views written one corner a session), with the
+flow of that commit and threads pinned at 8. The machine ran nothing else of this size
+beside it, so the detailed route finished this time. The stages were started one after
+the other by hand, with the commands that ``make top-final`` prints for them, because
+``make`` wanted to rebuild the partition's floorplan on the existing build for reasons
+it did not give (``--debug=why`` printed "unknown reasons"). A clean build is not
+affected, but the cause is not found.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - result
+   * - synthesis, floorplan, grid, scan flops
+     - 70
+     -
+   * - placement with scan chains and repair
+     - 809
+     - +3.3 ps at SS with ideal clocks, 22,300 cells
+   * - clock tree and setup repair
+     - 512
+     - divider clocked from delaynet_105_clk (control domain 2.7 ps before the core),
+       -74.3 ps with scan enable free (worst at u_clk/divider_reg/SE)
+   * - hold repair
+     - 139
+     - both corners in one session: -364.8 ps before, -178.0 ps after (RSZ-0064)
+   * - global route with repair and antennas
+     - 1,092
+     - no overflow on any layer (4.4% of the resources used), -133.3 ps after repair
+       with scan enable free
+   * - detailed route
+     - 7,682
+     - 11,077 violations after the first pass, 0 after the twentieth, 16.7 GB at most,
+       0 antenna violations
+   * - fill and final database
+     - 906
+     - 26,866 cells without fill
+   * - GDS
+     - 97
+     - with the partition's GDS in each instance
+
+The flow's own reports on the final database (``reports/final_slow.txt`` and
+``final_fast.txt``, extracted parasitics, one corner each):
+
+.. code-block:: text
+
+   worst slack max -3.9     (u_collect/assembly_full[3]_reg to clock gate _21223_/ENA)
+   tns max -7.4
+   worst slack min -128.8   (u_clk/divider_reg to u_clk/divider_hold_reg/SI)
+   tns min -369.0
+
+The worst hold miss is a scan shift path. The chain runs from the divider flop, which the
+tree clocks early on purpose (197 ps) so that the control domain lines up with the core,
+into the divider's hold flop at an ordinary leaf (491 ps). Hold repair put three delay
+cells on it and stopped (RSZ-0064). The next build should keep the divider out of the
+scan chains or give that link a delay chain of its own. The other hold misses at FF (up
+to -19.5 ps, u_rank/entry_score into m_axis_rpt_tdata) and the 3.9 ps setup miss at a
+clock gate enable are small.
+
+The detailed route converged as below (violations after each pass):
+
+.. code-block:: text
+
+   11077 4164 3076 882 388 267 228 185 133 126 85 34 18 10 10 10 5 5 5 0
+
+Own checks on the final database (``make check-channels check-slvt-top
+check-chains-top check-trunk-top sim-shift-top``):
+
+.. code-block:: text
+
+   CHECK channels PASS 11.952..12.024 um, 0 of 5 channels off
+   CHECK slvt_share PASS 12.8% of the bhs_top cells
+   CHECK scan_chains PASS bhs_top: 184 chains, longest 232 flops, 0 faults
+   CHECK clock_trunk FAIL bhs_top: 81.2% on M6 and M7
+     M2 170.4 um, M3 230.8 um, M4 259.2 um, M5 333.9 um, M6 1976.2 um, M7 2318.9 um
+   CHECK scan_shift_bhs_top PASS 184 of 184 chains shift, 193 to 291 cycles, each equal
+     to its flop count (52468 flops)
+
+The trunk misses 90% because the trunk nets' ends drop to the lower layers at the
+buffers, about 1,000 um of 5,289 um. The tree's trunk layers need a longer minimum
+run before the router may leave M6 and M7, or the trunk buffers need to sit under the
+straps.
+
+Sign-off
+--------
+
+``signoff run signoff/bhs_top.toml --record -j 6`` ran from a checkout of commit 3ef4242
+(the RTL that the layout came from), on this build and the second partition build. The
+figures below are those it had printed when this record was written.
+
+.. code-block:: text
+
+   PASS  lock, size, design, equiv, bench (13 of 13), coverage, gatesim (20 of 20),
+         rtl, placement, grid, mutants
+   FAIL  structure    11 constant outputs and 23 unread inputs not listed under [[allow]]
+   FAIL  crossings    the two reset pins into their synchronizers have no [[crossing]]
+                      entry
+
+Both failures are configuration. The reset crossings are now listed in
+``signoff/bhs_top.toml`` with the scheme "reset" in func mode. The constant outputs are
+reserved bits of the block report and the unread inputs are AXI4-Lite address and
+protection bits that the register map does not decode.

@@ -10,60 +10,70 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top after placement: four partitions in the west leg of the L, top logic in the south-east leg](runs/img/bhs_top_place_second.png)
+![bhs_top routed: four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_third.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
 
 ## Status
 
-Both levels have been taken through the whole flow. The partition (RTL of commit
-d68fe02, flow of commit 9c3153b) was built again from its floorplan to GDS by `make`, and
-`signoff run` has run on it in full. The top (RTL of commit 802cf80) went through
-placement, its clock tree, hold repair and global route under `make`, on views of the
-first routed partition. Its detailed route did not finish: two attempts beside the
-partition's router were stopped for memory, and a third ran out of session time
-([runs/top_route_second.rst](runs/top_route_second.rst)). So the top has no GDS and no
-sign-off run yet, and RTL freeze is not declared. Nothing is signed off. The table gives
-each target of the specification against what the named run measured. Sign-off's
-figures of each full run are kept in `runs/signoff.csv`, which `signoff run --record`
-writes.
+RTL freeze is declared at commit 6de522f: the RTL of both levels has not changed since
+then, and a later change needs a reason from a report, a review or a failing test. The
+freeze follows the second review of the plan (review rows R18 to R23), which changed
+the decoding arithmetic (channel LLRs within 11, extrinsics within 5, so posteriors
+never clip) and the top's block boundaries (settings taken at a block's first beat).
+Both benches pass on the frozen RTL with coverage over 90% and the mutant bars met.
+
+The layouts are older than the freeze. Both levels have been taken to GDS by the flow:
+the partition (RTL of commit d68fe02, second build,
+[runs/dec_route_second.rst](runs/dec_route_second.rst)) and the top (RTL of commit
+3ef4242 on that partition's views, third build,
+[runs/top_route_third.rst](runs/top_route_third.rst)). `signoff run` has run in full on
+each of them from a checkout of the commit they were built from. Nothing is signed off.
+The frozen RTL has not been through the flow yet. The table gives each target of the
+specification against what the named run measured. Sign-off's figures of each full run
+are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit d68fe02 |
-| codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit b8be04a |
-| bench runs | all pass | 14 of 14 items (`bhs_dec`, second build's sign-off) | `signoff run signoff/bhs_dec.toml` |
-| line and branch coverage | 90% | 99.6% and 98.2% (`bhs_dec`); 98.7% and 97.1% (`bhs_top`, commit f24c19d) | `signoff --only coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 and 20 (`bhs_dec`, commit d68fe02), 26 and 18 (`bhs_top`, commit d621060) | `signoff --only mutants` |
+| iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
+| codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
+| bench runs | all pass | 15 of 15 items at each level | `signoff --only design,bench,coverage,mutants`, commit 6de522f |
+| line and branch coverage | 90% | 99.1% and 98.0% (`bhs_dec`), 98.4% and 97.3% (`bhs_top`) | same runs |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 26 of 30 and 18 of 20 (`bhs_top`) | same runs |
 | partition cells | about 26,000 (ceiling 52,000) | 66,004 synthesized, 78,252 placed, about 86,200 after hold repair | [runs/dec_route_second.rst](runs/dec_route_second.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 22,295 placed with scan | [runs/top_route_second.rst](runs/top_route_second.rst) |
-| setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | sign-off of the second build, [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
+| setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| setup and hold, routed top | 0 | see the record | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 53.9% routed | `checks/utilization.py`, [runs/dec_route_second.rst](runs/dec_route_second.rst) |
-| channels between partitions | at most 12 um | 11.95 to 12.02 um | `checks/channels.py` on the placed top |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 16 of 193 to 232 (`bhs_top`) | `checks/scan_chains.py`, `checks/scan_shift.py` |
-| SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps | sign-off of the second build |
-| global-route overflow | none, none in the central channel | partition 0; top 0 on every layer | [runs/dec_route_second.rst](runs/dec_route_second.rst), [runs/top_route_second.rst](runs/top_route_second.rst) |
-| routing, DRC, LVS, grid | clean | `bhs_dec`: detailed route with no violation, sign-off's LVS and grid pass | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec` routed) | `checks/clock_trunk.py` |
-| scan shift, every chain | all shift | 42 of 42 chains of the second routed partition | `checks/scan_shift.py` |
+| channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
+| SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| global-route overflow | none, none in the central channel | partition 0; top 0 on every layer | [runs/dec_route_second.rst](runs/dec_route_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| routing, DRC, LVS, grid | clean | partition: no router violation, sign-off's LVS and grid pass; top: no router violation | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
+| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance) | `checks/scan_shift.py` |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. One own negative run is a
+known miss: the two-state power-up bench run does not fail on a copy of the RTL that
+releases the control reset before the divider runs (`checks/bench_negative.py
+control_release`), so CI leaves that break out. The four-state reset check does fail on
+that copy, and `make sim-checks-negative` runs it.
 
 What is closed: the specification, the interface document and the review table; the
-reference model and its vectors; the full RTL of both levels with both benches passing,
-coverage over 90% and the mutant bars met at both levels; constraints by level and mode
-that pass sign-off's early run; the flow from RTL to GDS at both levels (`make dec-final`,
-`make top-final`, `make signoff`); the project's own checks (`make own-checks`, `make
-sim-checks`, each with its negative run).
+reference model and its vectors; the frozen RTL of both levels with both benches
+passing, coverage over 90% and the mutant bars met at both levels; constraints by level
+and mode that pass sign-off's early run; the flow from RTL to GDS at both levels (`make
+dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
+own-checks`, `make sim-checks`, each with its negative run).
 
-What is open: the top's detailed route to the end, its GDS and sign-off, flat timing of
-both levels and the top's own checks on its layout; the partition's last setup, hold,
-slew and clock-transition misses and its IR drop, for which an ECO stage that routes only
-the changed nets is still to be written (the first attempt rerouted every net); the
-partition's utilization and cell count; RTL freeze. Figures in this file come from the runs named in the table;
-the layout pictures are those runs' own.
+What is open: a build of the frozen RTL at both levels; the partition's last setup,
+hold, slew and clock-transition misses and its IR drop, for which an ECO stage that
+routes only the changed nets is still to be written (the first attempt rerouted every
+net); the partition's utilization and cell count; the top's sign-off misses and clock
+trunk share, listed in the record of its third build. Figures in this file come from the
+runs named in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
 
@@ -107,4 +117,6 @@ bench, coverage and mutant checks at both levels, the partition flow through glo
 (whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on both levels, the
 floorplan and scan target check of the placed partition, and that check on a broken
-copy, which it must reject. `.ci/run` installs what these use and calls `make ci`.
+copy, which it must reject. It also builds the partition's bench on two broken copies of
+the RTL (no bubble after a longer layer, no stop cycle at the iteration end), whose
+schedule assertions must fire. `.ci/run` installs what these use and calls `make ci`.
