@@ -73,6 +73,16 @@ output_ns = [0.0, 1.000]
 sources.VDD = [["M9", 15.692, 25.0], ["M9", 15.692, 125.0], ["M9", 15.692, 225.0], ["M9", 15.692, 325.0], ["M9", 15.692, 425.0], ["M9", 135.692, 25.0], ["M9", 135.692, 125.0], ["M9", 135.692, 225.0], ["M9", 135.692, 325.0], ["M9", 135.692, 425.0], ["M9", 231.692, 25.0], ["M9", 231.692, 125.0], ["M9", 231.692, 225.0], ["M9", 231.692, 325.0], ["M9", 231.692, 425.0], ["M9", 327.692, 25.0], ["M9", 327.692, 125.0], ["M9", 327.692, 225.0], ["M9", 327.692, 325.0], ["M9", 327.692, 425.0], ["M9", 415.076, 325.0], ["M9", 415.076, 425.0], ["M9", 423.692, 25.0], ["M9", 423.692, 125.0], ["M9", 423.692, 225.0], ["M9", 519.692, 25.0], ["M9", 519.692, 125.0], ["M9", 519.692, 225.0], ["M9", 615.692, 25.0], ["M9", 615.692, 125.0], ["M9", 615.692, 225.0]]
 sources.VSS = [["M9", 84.492, 75.0], ["M9", 84.492, 175.0], ["M9", 84.492, 275.0], ["M9", 84.492, 375.0], ["M9", 180.492, 75.0], ["M9", 180.492, 175.0], ["M9", 180.492, 275.0], ["M9", 180.492, 375.0], ["M9", 276.492, 75.0], ["M9", 276.492, 175.0], ["M9", 276.492, 275.0], ["M9", 276.492, 375.0], ["M9", 372.492, 75.0], ["M9", 372.492, 175.0], ["M9", 372.492, 275.0], ["M9", 372.492, 375.0], ["M9", 468.492, 75.0], ["M9", 468.492, 175.0], ["M9", 564.492, 75.0], ["M9", 564.492, 175.0], ["M9", 684.492, 75.0], ["M9", 684.492, 175.0]]
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_rpt_tdata[0]", "m_axis_rpt_tdata[1]", "m_axis_rpt_tdata[2]", "m_axis_rpt_tdata[3]", "m_axis_rpt_tdata[4]", "m_axis_rpt_tdata[5]", "m_axis_rpt_tdata[6]", "m_axis_rpt_tdata[7]", "m_axis_rpt_tdata[8]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "bits 8 to 0 of both block-report words are reserved and sent as 0, and the AXI4-Lite slave answers only OKAY or SLVERR, whose low response bit is 0 (Lengthwise-BHS interfaces, block reports and AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_soft_tdata[120]", "s_axis_soft_tdata[121]", "s_axis_soft_tdata[122]", "s_axis_soft_tdata[123]", "s_axis_soft_tdata[124]", "s_axis_soft_tdata[125]", "s_axis_soft_tdata[126]", "s_axis_soft_tdata[127]", "s_axis_soft_tlast", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[0]", "s_axil_awprot[1]", "s_axil_awprot[2]", "s_axil_arprot[0]", "s_axil_arprot[1]", "s_axil_arprot[2]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the soft stream carries 40 samples in bits 119 to 0 and the distributor counts 232 beats a codeword instead of reading tlast; registers are word-aligned, and awprot, arprot and wstrb are ignored (Lengthwise-BHS interfaces, soft-data stream and AXI4-Lite)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
