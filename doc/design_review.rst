@@ -82,9 +82,12 @@ shows the result. "Planned" means the run does not exist yet.
        paths, which sign-off's electrical check holds at every corner. The derate is
        written by the grade set-up that every SDC reads.
      - Sign-off electrical check at SS and FF, *bhs_dec: sign-off of the second
-       build*: 298 pins over 80 ps at SS and 54 at FF. Clock pins at SS and FF
-       (``checks/clock_transition.py``) and the run records showing the derates in
-       force are still planned
+       build*: 298 pins over 80 ps at SS and 54 at FF. Clock pins by
+       ``checks/clock_transition.py``: the second partition build has 210 over 50 ps at
+       SS and 46 at FF, and the third top build 42 at SS and 18 at FF, worst at the
+       partitions' clock pins (*bhs_top: third build, detailed route, GDS and
+       sign-off*). The flat timing reports of that record read the grade's SDC, with
+       its 5% OCV and the 4% end-of-life derate on late data cells at SS.
    * - R6
      - A code-table write during decoding took one of the decoder's own cycles on the
        single-port edge table, and the decoder's rewrite then restored the old column
@@ -112,8 +115,9 @@ shows the result. "Planned" means the run does not exist yet.
      - moderate
      - The slow-corner setup uncertainty is 42 ps, which covers 4% of the largest
        unshared launch latency. Hold sees no ageing.
-     - Flat timing report at SS showing the derates and the uncertainty in force
-       (planned)
+     - Flat timing of both routed levels (``checks/flat_timing.py``, *bhs_top: third
+       build, detailed route, GDS and sign-off*): its SS report carries the 42 ps setup
+       uncertainty, with the derates of ``constraints/bhs_grade.sdc``
    * - R9
      - About five hold buffers on each of 2,782 SRAM inputs would have added 8,500 to
        13,900 cells a partition and 140 ps to each input path. The posterior address

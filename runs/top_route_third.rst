@@ -89,6 +89,39 @@ buffers, about 1,000 um of 5,289 um. The tree's trunk layers need a longer minim
 run before the router may leave M6 and M7, or the trunk buffers need to sit under the
 straps.
 
+Flat timing and clock pins
+--------------------------
+
+``make check-transition-top-slow check-transition-top-fast check-flat-timing`` ran on
+our own extraction of the routed top (sign-off's parasitics of the top were not written
+yet) and on sign-off's netlist and SPEF of the second partition build in each of the
+four instances. The reports carry the 42 ps setup uncertainty at SS and 10 ps hold
+uncertainty at FF, with the derates of ``constraints/bhs_grade.sdc``.
+
+.. code-block:: text
+
+   CHECK clock_transition FAIL bhs_top worst 195.8 ps at slow, 42 pins over 50 ps
+     u_dec2/clk 195.8 ps
+     u_dec3/clk 191.3 ps
+     wire9037/A 127.4 ps
+   CHECK clock_transition FAIL bhs_top worst 187.1 ps at fast, 18 pins over 50 ps
+   CHECK flat_timing FAIL setup WNS -94.6 ps TNS -1885.2 ps at slow, hold WNS -128.8 ps
+     TNS -35213.3 ps at fast
+     s_axis_soft_tready_reg/D         -94.61 (setup, from s_axis_soft_tvalid)
+     u_clk/divider_hold_reg/SI       -128.76 (hold)
+     u_dec3/llr_data_q[9]_reg/D      -114.50 (hold, inside the partition)
+
+The partition clock pins are the cause of most of this. One BUFx8 leaf driver
+(clkbuf_leaf_0_clk) drives the clock pins of u_dec2 and u_dec3 together, with a delay
+buffer and a load cell, and gives them a 190 ps edge. The partitions' own trees then
+start late and slow, so their input registers (llr_data_q, llr_tag_q) miss hold by up to
+115 ps against top registers that the tree balanced to the partitions' Liberty views,
+which assume a sharp edge at the pin. The views cannot show this, and flat timing does.
+The next top build needs a strong driver of its own for each partition clock pin, placed
+at the pin, before the tree is balanced. The setup misses of up to 95 ps are top paths
+from the soft-stream input port into tready and the clock gates, which the flow's report
+on its own parasitics gave at +12.6 ps.
+
 Sign-off
 --------
 
