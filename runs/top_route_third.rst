@@ -126,18 +126,53 @@ Sign-off
 --------
 
 ``signoff run signoff/bhs_top.toml --record -j 6`` ran from a checkout of commit 3ef4242
-(the RTL that the layout came from), on this build and the second partition build. The
-figures below are those it had printed when this record was written.
+(the RTL that the layout came from), on this build and the second partition build, and
+printed:
 
 .. code-block:: text
 
    PASS  lock, size, design, equiv, bench (13 of 13), coverage, gatesim (20 of 20),
-         rtl, placement, grid, mutants
+         rtl, placement, grid (7 of 7), mutants
    FAIL  structure    11 constant outputs and 23 unread inputs not listed under [[allow]]
    FAIL  crossings    the two reset pins into their synchronizers have no [[crossing]]
                       entry
 
-Both failures are configuration. The reset crossings are now listed in
-``signoff/bhs_top.toml`` with the scheme "reset" in func mode. The constant outputs are
-reserved bits of the block report and the unread inputs are AXI4-Lite address and
-protection bits that the register map does not decode.
+It was then at the GDS windows of its DRC check (319 of them), with the parasitics,
+timing, power, IR, DRC and LVS checks still to come, and it was stopped to leave time
+for the record. So the top has no complete sign-off run yet, and the record file was not
+written.
+
+Both failures were configuration. The constant outputs are reserved bits 8 to 0 of the
+block report and the low bit of bresp and rresp, and the unread inputs are tdata bits
+127 to 120, tlast, address bits 1 and 0, and the prot and wstrb signals, all as the
+interface document states. With them listed under [[allow]] and the reset pins under
+[[crossing]] (commit 7bd003d), ``--only structure,crossings`` passes both (7 of 7 and
+4 of 4 items).
+
+A second run, ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,
+exceptions,macros,power,ir,routing``, had written its timing reports but printed no
+verdict when this record was written. Read from those reports (worst slack of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - -3.9
+     - -119.1 (u_clk/divider_reg to divider_hold_reg/SI)
+   * - func, TT
+     - +203.6
+     - -121.4
+   * - func, FF
+     - +278.0
+     - -128.8
+   * - shift, TT
+     - +6,319
+     - -303.2 (scan_in[183] to llr_table[174]_reg)
+
+Its max_slew report at SS lists 215 pins over 80 ps, worst 406.7 ps at wire8440/A (a
+buffer that repair_design inserted), then u_dec2/clk at 195.8 ps. The shift-mode hold
+miss runs from a scan input port into a control-domain register, which scan mode clocks
+from clk through the scan mux. Neither was diagnosed further in this session.

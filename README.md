@@ -29,7 +29,9 @@ the partition (RTL of commit d68fe02, second build,
 [runs/dec_route_second.rst](runs/dec_route_second.rst)) and the top (RTL of commit
 3ef4242 on that partition's views, third build,
 [runs/top_route_third.rst](runs/top_route_third.rst)). `signoff run` has run in full on
-each of them from a checkout of the commit they were built from. Nothing is signed off.
+the partition. On the top, run from a checkout of commit 3ef4242, it passed its function,
+logic, placement and grid checks and was stopped at its DRC windows, so the top has no
+complete sign-off run yet. Nothing is signed off.
 The frozen RTL has not been through the flow yet. The table gives each target of the
 specification against what the named run measured. Sign-off's figures of each full run
 are kept in `runs/signoff.csv`, which `signoff run --record` writes.
@@ -44,7 +46,7 @@ are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 | partition cells | about 26,000 (ceiling 52,000) | 66,004 synthesized, 78,252 placed, about 86,200 after hold repair | [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
-| setup and hold, routed top | 0 | see the record | [runs/top_route_third.rst](runs/top_route_third.rst) |
+| setup and hold, routed top | 0 | sign-off's timing reports (no verdict printed): setup -3.9 ps at SS, hold -128.8 ps at FF (func), -303.2 ps at TT (shift); flat timing of both levels: setup -94.6 ps, hold -128.8 ps | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 53.9% routed | `checks/utilization.py`, [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
