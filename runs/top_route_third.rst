@@ -150,29 +150,31 @@ interface document states. With them listed under [[allow]] and the reset pins u
 4 of 4 items).
 
 A second run, ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,
-exceptions,macros,power,ir,routing``, had written its timing reports but printed no
-verdict when this record was written. Read from those reports (worst slack of each):
+exceptions,macros,power,ir,routing``, printed the following before the session's end
+(clocks, sdc, constrained, exceptions, macros, IR and routing had not printed yet):
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - mode, corner
-     - setup (ps)
-     - hold (ps)
-   * - func, SS
-     - -3.9
-     - -119.1 (u_clk/divider_reg to divider_hold_reg/SI)
-   * - func, TT
-     - +203.6
-     - -121.4
-   * - func, FF
-     - +278.0
-     - -128.8
-   * - shift, TT
-     - +6,319
-     - -303.2 (scan_in[183] to llr_table[174]_reg)
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   7 of 13 items passed
+           slew/func/SS: 215 pins over; worst wire8440/A 0.4067 ns (at most 0.08)
+           slew/func/TT: 26 pins over; slew/func/FF: 24 pins over
+   FAIL  slack        28 of 36 items passed
+           setup/func/SS: -0.003886 ns, u_collect/assembly_full[3]_reg/QN to _21223_/ENA,
+             2 of 9093 endpoints
+           hold/func/SS: -0.11907 ns, u_clk/divider_reg/QN to u_clk/divider_hold_reg/SI
+           hold/func/TT: -0.12136 ns, 7 endpoints; hold/func/FF: -0.12876 ns, 33 endpoints
+           hold/shift/SS: -0.38804 ns, scan_in[183] to llr_table[174]_reg/SI, 62 endpoints
+           hold/shift/TT: -0.30323 ns; hold/shift/FF: -0.26552 ns, 84 endpoints
+           output_hold/shift/FF: -0.014763 ns, u_dec0/scan_out[27] to scan_out[27],
+             34 of 184 endpoints
+   PASS  corners      11 of 11 items passed
+   PASS  power        3 of 3 items passed (each bhs_dec counted at the 144.2 mW of its
+                      own run)
 
-Its max_slew report at SS lists 215 pins over 80 ps, worst 406.7 ps at wire8440/A (a
-buffer that repair_design inserted), then u_dec2/clk at 195.8 ps. The shift-mode hold
-miss runs from a scan input port into a control-domain register, which scan mode clocks
-from clk through the scan mux. Neither was diagnosed further in this session.
+Sign-off times the partitions by their Liberty views, so the hold misses at u_dec3's
+input registers that flat timing shows are not in these figures. The worst slew pins
+(wire8440/A, wire13472/A) are inputs of buffers that repair_design inserted, then
+u_dec2/clk at 195.8 ps. The shift-mode hold misses run from the scan input ports into
+control-domain registers, which scan mode clocks from clk through the scan mux. Neither
+was diagnosed further in this session.

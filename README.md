@@ -46,12 +46,12 @@ are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 | partition cells | about 26,000 (ceiling 52,000) | 66,004 synthesized, 78,252 placed, about 86,200 after hold repair | [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
-| setup and hold, routed top | 0 | sign-off's timing reports (no verdict printed): setup -3.9 ps at SS, hold -128.8 ps at FF (func), -303.2 ps at TT (shift); flat timing of both levels: setup -94.6 ps, hold -128.8 ps | [runs/top_route_third.rst](runs/top_route_third.rst) |
+| setup and hold, routed top | 0 | sign-off's slack check: setup -3.9 ps at SS, hold -128.8 ps at FF (func), -388.0 ps at SS (shift); flat timing of both levels: setup -94.6 ps, hold -128.8 ps | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 53.9% routed | `checks/utilization.py`, [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
+| transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps; top routed: 215 over 80 ps at SS, worst 406.7 ps, and 42 clock pins over 50 ps | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | global-route overflow | none, none in the central channel | partition 0; top 0 on every layer | [runs/dec_route_second.rst](runs/dec_route_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | routing, DRC, LVS, grid | clean | partition: no router violation, sign-off's LVS and grid pass; top: no router violation | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
