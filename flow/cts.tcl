@@ -59,6 +59,8 @@ set dbu [$block getDbUnitsPerMicron]
 # 1.2 fF. A BUFx4f gave 141 ps at the pins; a BUFx12f a pin (2.3 fF each) slowed the
 # feeding branches so much that the tree's setup skew grew from 275 to 340 ps.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set feed_limit 30
 set sram_count 0
 foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst }]] {
   set terms [lmap entry $sram_clocks { if {[[lindex $entry 0] getInst] ne $inst} continue; lindex $entry 0 }]
@@ -78,8 +80,29 @@ foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst
     }
   }
   set driver [$feeder getFirstOutput]
+  set parent ""
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set feeder [[[$driver getInst] findITerm A] getNet]
+    set parent [$driver getInst]
+  }
+  # A feed buffer beside that level's own buffer carries the wire to the SRAM's buffer
+  # when it is long: hung on the feeder itself, that wire gave up to 112 ps at the SRAM
+  # buffers' inputs at the tree stage (120.8 ps routed) in the second build, and the SRAM
+  # buffer moved to the feeder left 393 ps at the SRAM pins.
+  if {$parent ne ""} {
+    lassign [$parent getLocation] parent_x parent_y
+    set reach [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    if {$reach > $feed_limit * $dbu} {
+      set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$sram_count]
+      set feed_net [odb::dbNet_create $block clknet_sram_feed_$sram_count]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $feeder
+      [$feed findITerm Y] connect $feed_net
+      $feed setLocation [expr {$parent_x + 2 * [$feed_master getWidth]}] $parent_y
+      $feed setPlacementStatus PLACED
+      puts [format "%s fed through %s over %.1f um" [$inst getName] [$feed getName] [expr {$reach / double($dbu)}]]
+      set feeder $feed_net
+    }
   }
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$sram_count]
   set branch [odb::dbNet_create $block clknet_sram_$sram_count]

@@ -45,7 +45,11 @@ estimate_parasitics -global_routing
 report_slack "after global route"
 
 # Repair on the router's parasitics
-repair_design -slew_margin 5 -cap_margin 5
+# Routed wires gave up to half as much slew again as this estimate: in the second
+# partition build, 298 pins missed the 80 ps limit at SS after detailed routing, most of
+# them on placement buffers with 25 to 51 loads (a BUFx5 with 51 at about 120 ps). The
+# margin of 25% aims these nets at 60 ps here.
+repair_design -slew_margin 25 -cap_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
