@@ -6,11 +6,14 @@ source /opt/signoff/sdc.tcl
 # Leaf drivers of the tree (clock nets that reach registers and macros alone) whose loads
 # see more than the given slew (ps) at the session's corner get the next larger buffer of
 # their flavour, up to BUFx16f. Upper levels are left alone: a larger buffer there loads
-# its parent, and at a trial a BUFx24 on each such level gave its parent 170 ps.
+# its parent, and at a trial a BUFx24 on each such level gave its parent 170 ps. Clock
+# gates and the first buffer after each are sized too: on the partition's tree the
+# minima's preload gates (ICGx1) gave 79.7 ps at the input of their tree's first buffer,
+# and that buffer 57 ps at the sixteen below it, the worst clock pins at the tree stage.
 proc upsize_clock_drivers {limit {rounds 3}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
   for {set round 1} {$round <= $rounds} {incr round} {
     set changed 0
     foreach net [$block getNets] {
@@ -27,10 +30,28 @@ proc upsize_clock_drivers {limit {rounds 3}} {
         set slew [get_property $pin slew_max]
         if {$slew > $worst} { set worst $slew }
       }
-      if {!$leaf || $worst <= $limit} continue
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
+      if {!$leaf} {
+        # Gates, and buffers that a gate drives, are sized whatever their level
+        if {![regexp {^(BUF|ICG)} $master]} continue
+        if {![string match ICG* $master]} {
+          set above [[$inst findITerm A] getNet]
+          if {$above eq "NULL"} continue
+          set feed [$above getFirstOutput]
+          if {$feed eq "NULL" || ![string match ICG* [[[$feed getInst] getMaster] getName]]} continue
+        }
+        set worst 0.0
+        foreach term [$net getITerms] {
+          if {![$term isInputSignal]} continue
+          set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+          if {$pin eq ""} continue
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst <= $limit} continue
+      set sizes [expr {[string match ICG* $master] ? {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} : $buffer_sizes}]
+      if {![regexp {^((?:BUF|ICG)x\d+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} continue
       set at [lsearch -exact $sizes $size]
       if {$at < 0 || $at == [llength $sizes] - 1} {
         puts [format "%s: %.1f ps at its loads, %s is as large as allowed" [$net getName] $worst $master]
@@ -91,6 +112,194 @@ proc balance_divided_clock {divider clock source} {
   }
   $pin disconnect
   $pin connect $best
+  remove_unloaded_buffers [lindex $ancestors 0]
   estimate_parasitics -placement
   puts [format "%s stays on %s: %s %.1f ps after %s" $divider [$best getName] $clock $best_gap $source]
+}
+
+# Clock arrival (ps) of the rising edge at one pin, midway between early and late, as
+# sign-off's register mean takes each register
+proc pin_clock_arrival {name clock} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock]} { error "$name sees no $clock" }
+  return [sta::time_sta_ui [lindex [dict values [dict get $times $clock]] 0]]
+}
+
+# The four partitions' clock pins meet at the array's centre. The tree builder hung them on
+# leaves of its macro tree that stood up to 130 um away, two of them on one BUFx8: 195.8 ps
+# at the pins at SS on the routed third top. They go onto one buffer of their own at the
+# centre of the pins, fed from the tree net, among those that come within reach of it,
+# that keeps their arrival closest to the one that the builder gave them for the
+# partitions' insertion delay. Drivers left without loads go.
+proc drive_partition_clocks {master clock {reach 90} {slew_limit 45}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set terms {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend terms [$inst findITerm clk] }
+  }
+  if {![llength $terms]} { error "no $master clock pin" }
+  set names [lmap term $terms { string cat [[$term getInst] getName] /clk }]
+  set arrivals [lmap name $names { pin_clock_arrival $name $clock }]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set xs [lmap term $terms { lindex [$term getAvgXY] 1 }]
+  set ys [lmap term $terms { lindex [$term getAvgXY] 2 }]
+  set cx [expr {round(([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+  set cy [expr {round(([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+  puts [format "%s clock pins at %s ps, mean %.1f ps, centre %.1f %.1f um" $master \
+    [join [lmap a $arrivals { format %.1f $a }] " "] $target [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
+
+  # The tree's nets from the clock port down through its buffers
+  set old [lsort -unique [lmap term $terms { $term getNet }]]
+  set candidates {}
+  set stack [list [[$block findBTerm $clock] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend candidates $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} { lappend stack $below }
+    }
+  }
+
+  # The buffer and its net
+  set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_partitions]
+  set branch [odb::dbNet_create $block clknet_partitions]
+  $branch setSigType CLOCK
+  foreach term $terms {
+    $term disconnect
+    $term connect $branch
+  }
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {$cx - [$buffer_master getWidth] / 2}] $cy
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+
+  # Each tree net within reach, tried as the feed
+  set input [$buffer findITerm A]
+  set best ""
+  foreach net $candidates {
+    if {[lsearch -exact $old $net] < 0 && [llength [$net getITerms]] == 0} continue
+    set near ""
+    foreach term [$net getITerms] {
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} continue
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$near eq "" || $d < $near} { set near $d }
+    }
+    if {$near eq "" || $near > $reach * $dbu} continue
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [expr {[tcl::mathop::+ {*}[lmap name $names { pin_clock_arrival $name $clock }]] / [llength $names]}]
+    set slew [get_property [get_pins clkbuf_partitions/A] slew_max]
+    set worst 0.0
+    foreach name $names { set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}] }
+    puts [format "  fed from %s (%.1f um): pins at %.1f ps, slew %.1f ps at the buffer, %.1f ps at the pins" \
+      [$net getName] [expr {$near / double($dbu)}] $arrival $slew $worst]
+    set fits [expr {$slew <= $slew_limit}]
+    set gap [expr {abs($arrival - $target)}]
+    if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits && $gap < $best_gap)} {
+      lassign [list $net $fits $gap] best best_fits best_gap
+    }
+  }
+  if {$best eq ""} { error "no clock net within $reach um of the partitions' clock pins" }
+  $input disconnect
+  $input connect $best
+  puts [format "partition clock pins fed from %s, %.1f ps from the tree's arrival" [$best getName] $best_gap]
+
+  foreach net $old { remove_unloaded_buffers $net }
+  estimate_parasitics -placement
+}
+
+# Buffers of a tree net that has lost its last load go, climbing while their feeds lose
+# their last load too
+proc remove_unloaded_buffers {net} {
+  set count 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+    if {[llength $loads]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr count
+    set net $above
+  }
+  if {$count} { puts "  $count buffers left without loads removed" }
+}
+
+# In scan mode the mux hands the control domain clk on its clk leg in place of the divided
+# clock. On the tree's leaf that the builder gave it, that leg arrived so much later than
+# the divided one that the third top missed shift-mode hold by 388 ps at SS from scan_in
+# into the control domain. The leg climbs the tree to the level where its clk arrives as
+# the divided clock does on the other leg, so that both modes clock the domain alike.
+proc balance_scan_mux_leg {mux leg clock other other_clock} {
+  set pin [[sta::sta_to_db_inst [get_cells $mux]] findITerm $leg]
+  set target [pin_clock_arrival $mux/$other $other_clock]
+  set ancestors [list [$pin getNet]]
+  set net [$pin getNet]
+  while 1 {
+    set up [$net getFirstOutput]
+    if {$up eq "NULL" || ![string match BUF* [[[$up getInst] getMaster] getName]]} break
+    set net [[[$up getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend ancestors $net
+  }
+  set best ""
+  set best_gap 0
+  foreach net $ancestors {
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    set gap [expr {[pin_clock_arrival $mux/$leg $clock] - $target}]
+    puts [format "%s/%s on %s: %.1f ps after %s/%s" $mux $leg [$net getName] $gap $mux $other]
+    if {$best eq "" || abs($gap) < abs($best_gap)} {
+      set best $net
+      set best_gap $gap
+    }
+    if {$gap < 0} break
+  }
+  $pin disconnect
+  $pin connect $best
+  remove_unloaded_buffers [lindex $ancestors 0]
+  estimate_parasitics -placement
+  puts [format "%s/%s stays on %s: %.1f ps after %s/%s" $mux $leg [$best getName] $best_gap $mux $other]
+}
+
+# Scan inputs whose driver also clocks a domain: the divider's output is both the control
+# clock and the scan link to the next flop, so the resizer leaves the net alone (RSZ-0064
+# after three cells on the third top, which missed hold there by 128.8 ps at FF). Delay
+# cells go in front of each such scan input one at a time, at the pin, until its hold
+# slack clears the margin (ps).
+proc mend_scan_input_hold {margin {rounds 12}} {
+  set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] ne "SI"} continue
+      lappend pins [get_full_name $pin]
+    }
+    if {![llength $pins]} break
+    foreach name $pins {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name scan_hold_$count -net_name scan_hold_net_$count
+      incr count
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "$count delay cells in front of scan inputs"
 }

@@ -201,7 +201,7 @@ proc level {} {
 # The flow leaves scan_en free, so that repair sees its tree and the shift paths. The
 # partition frees scan_mode too. At the top scan_mode stays at 0, since it selects the
 # control clock in the scan mux and, left free, lets clk into the control domain.
-proc load_stage {odb roles {parasitics placement} {free 1}} {
+proc load_stage {odb roles {parasitics placement} {free 1} {mode func}} {
   read_db $odb
   if {[llength $roles] > 1} {
     define_corners {*}$roles
@@ -213,7 +213,7 @@ proc load_stage {odb roles {parasitics placement} {free 1}} {
   set_parasitics [level]
   set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
   estimate_stage_parasitics $parasitics
-  read_constraints func [lindex $roles 0]
+  read_constraints $mode [lindex $roles 0]
   if {$free} { unset_case_analysis [get_ports [expr {[level] eq "top" ? "scan_en" : "scan_en scan_mode"}]] }
   if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
   estimate_stage_parasitics $parasitics

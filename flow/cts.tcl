@@ -25,10 +25,12 @@ puts "[llength $sram_clocks] SRAM clock pins taken off the tree"
 
 # Tree
 # SLVT buffers keep the insertion delay short. Clock wires are estimated on the trunk layers.
+# Buffers at most 50 um apart: at the tree stage of the second partition build that took
+# the clock pins over 50 ps at SS from 114 to 78 (worst feeding nets 62 ps to 52 ps).
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets -distance_between_buffers 50
 
 # SRAM clock pins onto buffers of their own
 # Each SRAM gets a buffer beside its clock pins, fed one level above the nearest leaf buffer
@@ -129,11 +131,14 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_slack "after the tree"
 
-# The top's control clock, divided from clk, balanced against it, and clock drivers sized
-# for slew: see flow/clock_ports.tcl. The slew aim of 45 ps at SS on estimated wires
-# leaves room under the 50 ps limit for the routed wires.
+# The top's partition clock pins on a buffer of their own, its control clock, divided from
+# clk, balanced against it, the scan mux's clk leg against the divided leg, and clock
+# drivers sized for slew: see flow/clock_ports.tcl. The slew aim of 45 ps at SS on
+# estimated wires leaves room under the 50 ps limit for the routed wires.
 if {[level] eq "top"} {
+  drive_partition_clocks bhs_dec clk
   balance_divided_clock u_clk/divider_reg ctl_clk clk
+  balance_scan_mux_leg u_clk/u_scan_mux A1 clk B1 ctl_clk
 }
 upsize_clock_drivers 45
 detailed_placement

@@ -19,6 +19,11 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 estimate_parasitics -placement
 report_slack "after hold repair"
+if {[level] eq "top"} {
+  source flow/clock_ports.tcl
+  mend_scan_input_hold 10
+  report_slack "after the scan inputs"
+}
 puts "hold repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
 
 check_placement -verbose
