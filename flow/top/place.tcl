@@ -86,6 +86,9 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+source flow/top/feeds.tcl
+partition_feeds bhs_dec [expr {50 * [$block getDbUnitsPerMicron]}]
+detailed_placement
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup at the slow corner
