@@ -163,3 +163,21 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (router)
      - 26,866 cells
+   * - :doc:`clock_trials_fourth`
+     - both
+     - tree, hold and global-route trials on the earlier builds' placements
+     - -9.4 (top, global route)
+     - -18.9
+     - -21.4 (top, global route)
+     - 0
+     - not run
+     - n/a
+   * - :doc:`dec_groute_fourth`
+     - bhs_dec
+     - global route (frozen RTL); detailed route stopped by the out-of-memory handler
+     - +0.2
+     - 0.0
+     - -24.2
+     - 0
+     - not run
+     - 54.0% of the core, 86,812 cells
