@@ -24,6 +24,34 @@ proc read_parasitics {} {
   foreach inst $::partitions { read_spef -path [get_full_name $inst] $::env(PARTITION_SPEF) }
 }
 
+# The port budgets follow the mean clock arrival of the registers. Sign-off's top run sees
+# the partitions as macros and takes that mean over the top's own registers; read flat,
+# the partitions' 48,876 registers would move it, and the third top's port paths then read
+# 90 ps worse here than at sign-off. The mean keeps to the top's own registers.
+if {[info commands ::clock_arrival::latencies_all] eq ""} {
+  source /opt/signoff/sdc.tcl
+  rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set prefixes [lmap inst $::partitions { string cat [get_full_name $inst] / }]
+    set kept {}
+    dict for {clock pins} [::clock_arrival::latencies_all $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set inside 0
+        foreach prefix $prefixes { if {[string first $prefix $name] == 0} { set inside 1; break } }
+        if {!$inside} { dict set kept $clock $pin $corners }
+      }
+    }
+    return $kept
+  }
+  # The SDC sources that file again, which would put the plain mean back
+  rename ::source ::clock_arrival::source_plain
+  proc ::source {args} {
+    if {[file normalize [lindex $args end]] eq "/opt/signoff/sdc.tcl"} return
+    uplevel 1 [list ::clock_arrival::source_plain {*}$args]
+  }
+}
+
 # The SDC reads the mean clock arrival, so the parasitics come first and again after set_load
 set ::env(SIGNOFF_MODE) func
 set ::env(SIGNOFF_ROLE) $role
