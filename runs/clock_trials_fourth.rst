@@ -113,3 +113,14 @@ in shift mode:
 The global route had no overflow on any layer. Hold that holds at the tree stage drifts
 by about 20 ps at FF by the global route, so a hold repair on the router's parasitics was
 tried next.
+
+Top: trunk layers
+-----------------
+
+The third top had 81.2% of its trunk length on M6 and M7. Per net, most of the rest lies
+on a few long trunk nets: ``delaynet_38_clk`` 94 um on M4 and M5, ``net9021`` (a repair
+buffer on the partitions' clock feed, gone with the buffer of their own) 91 um on M5. The
+guides of the trial's first global route, written before any repair, already give
+``delaynet_38_clk`` 64 um on M5 and ``net9021`` 87 um, although ``flow/groute.tcl`` sets
+the clock layers to M6-M7 and both nets drive only buffers. Why the router takes these
+nets below the clock layers was not found.

@@ -181,3 +181,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not run
      - 54.0% of the core, 86,812 cells
+   * - :doc:`top_signoff_third`
+     - bhs_top
+     - complete sign-off run (third build)
+     - -3.9
+     - -7.4
+     - -128.8 (func), -388.0 (shift, SS)
+     - n/a
+     - 421 markers of M7.W.2
+     - 26,866 cells

@@ -24,15 +24,22 @@ the decoding arithmetic (channel LLRs within 11, extrinsics within 5, so posteri
 never clip) and the top's block boundaries (settings taken at a block's first beat).
 Both benches pass on the frozen RTL with coverage over 90% and the mutant bars met.
 
-The layouts are older than the freeze. Both levels have been taken to GDS by the flow:
-the partition (RTL of commit d68fe02, second build,
+The layouts that went through sign-off are older than the freeze. Both levels have been
+taken to GDS by the flow: the partition (RTL of commit d68fe02, second build,
 [runs/dec_route_second.rst](runs/dec_route_second.rst)) and the top (RTL of commit
 3ef4242 on that partition's views, third build,
 [runs/top_route_third.rst](runs/top_route_third.rst)). `signoff run` has run in full on
-the partition. On the top, run from a checkout of commit 3ef4242, it passed its function,
-logic, placement and grid checks and was stopped at its DRC windows, so the top has no
-complete sign-off run yet. Nothing is signed off.
-The frozen RTL has not been through the flow yet. The table gives each target of the
+both: on the partition in the previous round
+([runs/dec_signoff_second.rst](runs/dec_signoff_second.rst)), and on the top from a
+checkout of commit 3ef4242 with the configuration of commit 014f3bb
+([runs/top_signoff_third.rst](runs/top_signoff_third.rst)). Nothing is signed off.
+The frozen RTL has been through the partition flow to global route
+([runs/dec_groute_fourth.rst](runs/dec_groute_fourth.rst)); its detailed route was stopped
+by the machine's memory, beside the top's sign-off run. The flow changes since the last
+builds (clock feeds of the SRAMs and the partitions, the scan mux's clock leg, shift-mode
+hold repair, repeater chains to the partitions' scan controls and resets) were judged on
+the earlier builds' placements ([runs/clock_trials_fourth.rst](runs/clock_trials_fourth.rst))
+and have not been through a full build yet. The table gives each target of the
 specification against what the named run measured. Sign-off's figures of each full run
 are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 
@@ -46,14 +53,16 @@ are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 | partition cells | about 26,000 (ceiling 52,000) | 66,004 synthesized, 78,252 placed, about 86,200 after hold repair | [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | setup and hold, routed partition | 0 | setup -9.0 ps at SS (3 endpoints); hold -16.8 ps at FF (4 endpoints), -0.4 ps at TT | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst) |
-| setup and hold, routed top | 0 | sign-off's slack check: setup -3.9 ps at SS, hold -128.8 ps at FF (func), -388.0 ps at SS (shift); flat timing of both levels: setup -94.6 ps, hold -128.8 ps | [runs/top_route_third.rst](runs/top_route_third.rst) |
+| setup and hold, routed top | 0 | sign-off's slack check: setup -3.9 ps at SS, hold -128.8 ps at FF (func), -388.0 ps at SS (shift); flat timing of both levels (`checks/flat_timing.py` as of commit 1a87ae3): setup -9.0 ps (the partition's own miss), hold -128.8 ps, and -114.5 ps into `u_dec3`'s LLR input registers, which the partition's fast view does not show | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | partition utilization | 47% at RTL freeze | 46.7% at the floorplan, 53.9% routed | `checks/utilization.py`, [runs/dec_route_second.rst](runs/dec_route_second.rst) |
 | channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
 | transitions | 80 ps data, 50 ps clock | partition routed: 298 pins over 80 ps at SS, worst 216 ps; top routed: 215 over 80 ps at SS, worst 406.7 ps, and 42 clock pins over 50 ps | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | global-route overflow | none, none in the central channel | partition 0; top 0 on every layer | [runs/dec_route_second.rst](runs/dec_route_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
-| routing, DRC, LVS, grid | clean | partition: no router violation, sign-off's LVS and grid pass; top: no router violation | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| routing, DRC, LVS, grid | clean | partition: sign-off's routing, DRC, LVS and grid pass; top: routing and grid pass, LVS fails on wells (4,916 n-wells reach no tap), DRC fails on M7.W.2 (421 markers at the M7 pads of the stacked vias to the partitions' supply pins) in the 639 windows it ran on | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| static IR drop | at most 1% a rail at each level | partition 1.33% (VDD) and 1.28% (VSS); top 38.8% and 35.2%, with each partition's current entering at one point | [runs/dec_signoff_second.rst](runs/dec_signoff_second.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| port skew | at most 5% of the period | top: 60.7 ps at `rpt_credit[0]_reg` against 55.6 ps at SS (3 of 354 port registers) | [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
 | clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
 | scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance) | `checks/scan_shift.py` |
 
@@ -70,11 +79,15 @@ and mode that pass sign-off's early run; the flow from RTL to GDS at both levels
 dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
 own-checks`, `make sim-checks`, each with its negative run).
 
-What is open: a build of the frozen RTL at both levels; the partition's last setup,
-hold, slew and clock-transition misses and its IR drop, for which an ECO stage that
-routes only the changed nets is still to be written (the first attempt rerouted every
-net); the partition's utilization and cell count; the top's sign-off misses and clock
-trunk share, listed in the record of its third build. Figures in this file come from the
+What is open: a build of the frozen RTL at both levels through detailed route, with the
+flow changes of [runs/clock_trials_fourth.rst](runs/clock_trials_fourth.rst) (the
+partition's detailed route needs about 30 GB and does not fit beside a top sign-off run);
+the partition's last setup, hold, slew and clock-transition misses and its IR drop, for
+which an ECO stage that routes only the changed nets is still to be written (the first
+attempt rerouted every net); the partition's utilization and cell count; the top's
+sign-off misses (slack, electrical, clocks, LVS wells, IR drop, and DRC as its record
+says) and its clock trunk share; the flat-timing hold miss into the partitions' input
+registers, which the partition's views do not show. Figures in this file come from the
 runs named in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
