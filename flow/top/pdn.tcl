@@ -57,9 +57,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # Partitions: supply pins on M6, joined from the M9 straps above by stacked vias
-# M7 stays free of straps over them, for the signals that cross the partitions
+# M7 stays free of straps over them, for the signals that cross the partitions. Four via
+# columns keep each stack's M7 pad at 0.63 um across, under the deck's 640 nm (M7.W.2):
+# as wide as the 1.6 um M9 strap, the pads broke it 421 times on the third top.
 define_pdn_grid -name partition -macro -cells bhs_dec -voltage_domains CORE -obstructions {M7}
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen
 
