@@ -124,3 +124,34 @@ guides of the trial's first global route, written before any repair, already giv
 ``delaynet_38_clk`` 64 um on M5 and ``net9021`` 87 um, although ``flow/groute.tcl`` sets
 the clock layers to M6-M7 and both nets drive only buffers. Why the router takes these
 nets below the clock layers was not found.
+
+Partition: hold repair at global route (not taken)
+--------------------------------------------------
+
+The fourth partition build read -24.2 ps of hold at FF at global route
+(:doc:`dec_groute_fourth`). A hold repair on the router's parasitics, with both corners in
+the stage's session, was tried on the second build's ``7_hold.odb`` (threads 4, at low
+priority beside the sign-off run):
+
+.. code-block:: text
+
+   after repair: worst setup slack 0.0 ps, tns 0.0 ps, worst hold slack -28.6 ps
+   after hold repair: worst setup slack -1.6 ps, tns -2.4 ps, worst hold slack -13.3 ps
+   hold repair at global route added 159 cells
+   reports/8_groute_fast.txt   worst slack min -9.7    tns min -20.0
+   reports/8_groute_slow.txt   worst slack max -1.5    tns max -1.9
+                               458 pins over 80 ps, worst 190.4 ps at _069218_/A1
+
+Hold improved, but the stage ended with 458 slew violations at SS (the fourth build's
+one-corner stage: 9 pins, worst 104.4 ps), so the change was not taken into the flow.
+Whether the second corner in the session or the hold buffers cause them was not
+separated.
+
+Top grid: M7 pads of the partitions' via stacks
+-----------------------------------------------
+
+The top's sign-off DRC (:doc:`top_signoff_third`) found 421 M7 shapes over 640 nm across,
+at the stacked vias from the M9 straps to the partitions' M6 supply pins. ``flow/top/pdn.tcl``
+run on the frozen top's floorplan with ``-max_columns 4`` on that connection: the 2,304
+M7 pads of these stacks measure 0.63 um across (1.542 um before), the straps' own vias
+0.544 um. The change is in commit 61d5b5c; DRC has not been run on a layout built with it.
