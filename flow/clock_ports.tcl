@@ -277,11 +277,42 @@ proc balance_scan_mux_leg {mux leg clock other other_clock} {
   puts [format "%s/%s stays on %s: %.1f ps after %s/%s" $mux $leg [$best getName] $best_gap $mux $other]
 }
 
+# A pin's net also reaches, through inverters and buffers, a pin where the SDC defines a
+# clock, as the divider's output reaches the generated control clock
+proc feeds_a_clock {term} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend sources [get_full_name $source] }
+  }
+  set nets [list [$term getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {![$out isOutputSignal]} continue
+          set name [string map {\\ {}} [$inst getName]]/[[$out getMTerm] getName]
+          if {$name in $sources} { return 1 }
+          lappend next [$out getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # Scan inputs whose driver also clocks a domain: the divider's output is both the control
 # clock and the scan link to the next flop, so the resizer leaves the net alone (RSZ-0064
 # after three cells on the third top, which missed hold there by 128.8 ps at FF). Delay
 # cells go in front of each such scan input one at a time, at the pin, until its hold
-# slack clears the margin (ps).
+# slack clears the margin (ps). Other scan inputs are left to the resizer: on the frozen
+# top, with both corners in the session, chains of seven delay cells went onto scan_in
+# paths into the control domain and cost them 443 ps of setup at SS.
 proc mend_scan_input_hold {margin {rounds 12}} {
   set cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
   set count 0
@@ -290,6 +321,7 @@ proc mend_scan_input_hold {margin {rounds 12}} {
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max [sta::time_ui_sta $margin]] {
       set pin [get_property $path endpoint]
       if {[get_property $pin lib_pin_name] ne "SI"} continue
+      if {![feeds_a_clock [sta::sta_to_db_pin $pin]]} continue
       lappend pins [get_full_name $pin]
     }
     if {![llength $pins]} break
