@@ -124,6 +124,9 @@ database under `build/` and reruns when the content of one of its source inputs 
 changed (checksums under `build/stamps`, dated like their source when first made) or a
 database before it is newer. Set
 `THREADS` (default 8) to pin the thread count; runs repeat exactly at a fixed count.
+Memory: the partition's detailed route peaks at about 30 GB and the top's at about 17 GB,
+and a full sign-off run of the top holds 13 to 20 GB for hours; on a machine of 47 GB the
+partition's router does not fit beside either of the others.
 
 ## Test
 
