@@ -241,3 +241,13 @@ proc report_slack {label} {
   puts [format "%s: worst setup slack %.1f ps, tns %.1f ps, worst hold slack %.1f ps" $label \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
+
+# The top's repeater chains to the partitions (flow/top/feeds.tcl) are kept from timing
+# repair, which would remove their buffers and leave the hops over the partitions that
+# they replace. Electrical repair runs with them released, since it stops on a load pin
+# that it may not touch (RSZ-3006) where it wants to buffer a chain's net.
+proc hold_feeds {on} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match feed_* [$inst getName]]} { $inst setDoNotTouch $on }
+  }
+}

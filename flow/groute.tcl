@@ -49,7 +49,9 @@ report_slack "after global route"
 # partition build, 298 pins missed the 80 ps limit at SS after detailed routing, most of
 # them on placement buffers with 25 to 51 loads (a BUFx5 with 51 at about 120 ps). The
 # margin of 25% aims these nets at 60 ps here.
+hold_feeds 0
 repair_design -slew_margin 25 -cap_margin 5
+hold_feeds 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -98,7 +98,9 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
+hold_feeds 0
 repair_design
+hold_feeds 1
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -repair_tns 100
