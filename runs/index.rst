@@ -190,3 +190,12 @@ out tap cells. Each record names the commit that it ran on.
      - n/a
      - 421 markers of M7.W.2
      - 26,866 cells
+   * - :doc:`top_groute_fourth`
+     - bhs_top
+     - global route (frozen RTL, on the partition's global-route views)
+     - -99.8
+     - -5,679.9
+     - -38.1
+     - 0
+     - not run
+     - 28,888 cells

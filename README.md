@@ -35,7 +35,9 @@ checkout of commit 3ef4242 with the configuration of commit 014f3bb
 ([runs/top_signoff_third.rst](runs/top_signoff_third.rst)). Nothing is signed off.
 The frozen RTL has been through the partition flow to global route
 ([runs/dec_groute_fourth.rst](runs/dec_groute_fourth.rst)); its detailed route was stopped
-by the machine's memory, beside the top's sign-off run. The flow changes since the last
+by the machine's memory, beside the top's sign-off run. The frozen top has been through
+placement, the tree, hold repair and global route on that partition's early views
+([runs/top_groute_fourth.rst](runs/top_groute_fourth.rst)). The flow changes since the last
 builds (clock feeds of the SRAMs and the partitions, the scan mux's clock leg, shift-mode
 hold repair, repeater chains to the partitions' scan controls and resets) were judged on
 the earlier builds' placements ([runs/clock_trials_fourth.rst](runs/clock_trials_fourth.rst))
