@@ -29,7 +29,7 @@ taken to GDS by the flow: the partition (RTL of commit d68fe02, second build,
 [runs/dec_route_second.rst](runs/dec_route_second.rst)) and the top (RTL of commit
 3ef4242 on that partition's views, third build,
 [runs/top_route_third.rst](runs/top_route_third.rst)). `signoff run` has run in full on
-both: on the partition in the previous round
+both: on the partition's second build
 ([runs/dec_signoff_second.rst](runs/dec_signoff_second.rst)), and on the top from a
 checkout of commit 3ef4242 with the configuration of commit 014f3bb
 ([runs/top_signoff_third.rst](runs/top_signoff_third.rst)). Nothing is signed off.
@@ -41,7 +41,8 @@ placement, the tree, hold repair and global route on that partition's early view
 builds (clock feeds of the SRAMs and the partitions, the scan mux's clock leg, shift-mode
 hold repair, repeater chains to the partitions' scan controls and resets) were judged on
 the earlier builds' placements ([runs/clock_trials_fourth.rst](runs/clock_trials_fourth.rst))
-and have not been through a full build yet. The table gives each target of the
+and in the frozen top's run to global route; no layout built with them has been routed in
+detail yet. The table gives each target of the
 specification against what the named run measured. Sign-off's figures of each full run
 are kept in `runs/signoff.csv`, which `signoff run --record` writes.
 
