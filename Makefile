@@ -4,9 +4,8 @@ THREADS ?= 8
 
 # Sources count by content. Each has a checksum under build/stamps that is rewritten only
 # when the file changes, so a fresh checkout of the same files reruns no stage once the
-# checksums exist. A new checksum takes its source's date, but make still reruns the
-# stages behind a checksum that did not exist when it started: 'make stamps' makes them
-# all, without building, beside a build that was made before them.
+# checksums exist. A new checksum takes its source's date, so the stages behind it rerun
+# only if the source is newer than they are. 'make stamps' makes them all without building.
 STAMPS := build/stamps
 src = $(patsubst %,$(STAMPS)/%.md5,$(1))
 .DEFAULT_GOAL := grade
@@ -34,7 +33,9 @@ COMMON := $(call src,flow/common.tcl) $(GRADE)
 ABC_SCRIPT ?= flow/abc.script
 export ABC_SCRIPT
 
-.SECONDARY:
+# Mark no file intermediate, as make looks through an intermediate checksum to the FORCE
+# behind it and reruns every stage that reads it ('.SECONDARY:' marks them all)
+.NOTINTERMEDIATE:
 .DELETE_ON_ERROR:
 
 # A step runs with its log under LOG, and its wall time and peak resident memory (GNU time)
