@@ -2,19 +2,28 @@ Lengthwise-BHS integration notes
 ================================
 
 The scanner reaches the chip as one hardened macro, ``bhs_top``, with its four
-``bhs_dec`` partitions already placed inside it. The chip team places it in the
-corner of the die next to the flash channel sequencer, connects its ports, times it
-with the views that ``make handoff`` writes and tests it through its scan chains. These
-notes collect what the chip side needs for that. The ports themselves are described in
-*Lengthwise-BHS interfaces*, and the reasons behind the budgets in *Lengthwise-BHS
-specification*, section *Budgets and margins*.
+``bhs_dec`` partitions already placed inside it. The chip team places it with its notch
+against the flash channel sequencer, connects its ports, times it with the views that
+``make handoff`` writes and tests it through its scan chains. These notes collect what
+the chip side needs for that. The ports themselves are described in *Lengthwise-BHS
+interfaces*, and the reasons behind the budgets in *Lengthwise-BHS specification*,
+section *Budgets and margins*.
 
-The hand-off views come from the builds that went through sign-off: the partition's
-second build (*bhs_dec: second build to GDS, with the input hold budget*) and the top's
-third build on its views (*bhs_top: third build, detailed route, GDS and sign-off*). Both
-layouts are older than the RTL freeze. The outline and the pin sides are fixed by the
-specification, while the views and every figure below will change with the first builds
-of the frozen RTL, on which ``make handoff`` is run again.
+The latest builds that belong together are the partition's second build (*bhs_dec:
+second build to GDS, with the input hold budget*) and the top's third build, which was
+routed on that partition's views (*bhs_top: third build, detailed route, GDS and
+sign-off*). Each has had a complete sign-off run, and neither passed (*bhs_dec: sign-off
+of the second build*, *bhs_top: complete sign-off run on the third build*). Both layouts
+are older than the RTL freeze. The top's RTL in that build (commit 3ef4242) is also older
+than the change for review rows R24 and R25, so its netlist does not read
+``s_axis_soft_tlast`` or ``s_axil_wstrb``. It neither checks ``tlast`` against the beat
+count nor answers a write with partial strobes with SLVERR. The frozen partition RTL has
+since been taken to GDS and through sign-off in a fifth build (*bhs_dec: fifth build, the
+frozen RTL to GDS on the current flow*), but no top has been routed on it, and the
+hand-off was not run on it. The outline and the pin sides are fixed by the
+specification, while the views, the top's power grid (see *Supply*) and every figure
+below will change with the first routed top on the frozen RTL, on which ``make
+handoff`` is run again.
 
 
 Outline and placement
@@ -22,7 +31,7 @@ Outline and placement
 
 The block is an L. Its bounding box is 705.942 by 441.180 um, and its north-east
 corner, 282.366 by 176.580 um, is cut out for the flash channel sequencer, so the L
-covers 261,590 um\ :sup:`2`. Positions below are in the block's own coordinates
+covers 261,587 um\ :sup:`2`. Positions below are in the block's own coordinates
 (orientation R0, origin at the south-west corner). The four partitions fill the
 full-height west leg, and the top logic with its three SRAMs fills the south-east leg.
 
@@ -46,8 +55,8 @@ full-height west leg, and the top logic with its three SRAMs fills the south-eas
 The abstract blocks every layer from M1 to M9 inside the L, so the chip routes nothing
 over the block. The notch is free on every layer. ``write_abstract_lef`` blocks the
 whole bounding box, so the hand-off's abstract has its obstructions cut back to the L.
-The LEF's ``SIZE`` is still the bounding box, because the kit defines no ``OVERLAP`` layer, so a
-tool that reserves the whole ``SIZE`` of a macro needs the notch released by hand (a
+The LEF's ``SIZE`` is still the bounding box, because the kit defines no ``OVERLAP``
+layer, so a tool that reserves the whole ``SIZE`` of a macro needs the notch released by hand (a
 placement or routing blockage of its own that excludes the notch, or the L from the
 GDS boundary).
 
@@ -56,7 +65,8 @@ Pins
 ----
 
 Every signal pin sits on a routing track at the die edge or at an edge of the notch. The
-positions below are those of the third top build, read from its abstract.
+positions below are set by the top's floorplan script (``flow/top/floorplan.tcl``), whose
+pin placement has not changed since the third build.
 
 .. list-table:: Pin groups of ``bhs_top``
    :header-rows: 1
@@ -116,12 +126,25 @@ Soft data and the channel sequencer
 -----------------------------------
 
 The channel sequencer abuts the notch, and its soft-data stream enters on both notch
-edges right at the distributor. That gives the stream the tightest budget of the block:
-390 ps of the 1,111 ps period outside it, in both directions. The sequencer's registers
+edges right at the distributor. That gives the stream the tightest budget of the block,
+390 ps of the 1,111 ps period outside it in both directions. The sequencer's registers
 that drive ``s_axis_soft_tvalid``, ``tdata``, ``tuser`` and ``tlast``, and the one that
 takes ``s_axis_soft_tready``, should therefore stand at the notch edge next to the pins.
-Inside the block every soft-data port is registered next to its pin. The stream follows the AXI4-Stream rules, with a codeword of
-exactly 232 beats (*Lengthwise-BHS interfaces*, section *Soft-data stream*).
+
+Inside the block, ``s_axis_soft_tready`` comes straight from a register, and ``tdata``
+and ``tuser`` go to the distributor's input registers, which take them when a beat is
+accepted. ``tvalid`` and ``tlast`` pass logic before any register. ``tvalid`` is combined with
+``tready`` into the beat's acceptance, and with ``tlast`` it drives the framing check,
+the beat count, the choice of decoder and the hold on code-table writes, which end in
+registers such as ``s_axis_soft_tready_reg`` and ``cfg_data``. The 679 ps that the budget
+leaves inside the block at SS therefore cover that logic as well as the wire. On the
+fifth top at global route the worst setup path of the functional mode ran from
+``s_axis_soft_tvalid`` through 15 cells of input logic to ``cfg_data[1]_reg``, 26.6 ps
+short at SS, most of it the derate of the long clock paths (*bhs_top: fifth build to
+global route, on the new RTL and grid*, and see *Open items*).
+
+The stream follows the AXI4-Stream rules, with a codeword of exactly 232 beats
+(*Lengthwise-BHS interfaces*, section *Soft-data stream*).
 
 
 Clocks
@@ -146,21 +169,27 @@ Clocks
      - ``clk`` divided by two inside the block and forwarded. The chip's AXI4-Lite
        master runs on it.
 
-The control clock ``ctl_clk`` comes from a divider register in ``u_clk`` and is defined
-on the kit buffer after it (``u_clk/u_ctl_buf/Y``). It passes the scan clock mux and
-leaves the block as ``s_axil_aclk``, a generated clock on the port. Each rising edge of
-``s_axil_aclk`` therefore follows a rising edge of ``clk``, every second one, by the
-clock tree's delay to the divider, the divider's clock-to-output and the buffers and the
-mux on the way to the port. The two are one clock
-family, and the block times every path between them. The AXI4-Lite budgets count from
-``s_axil_aclk`` at the port, so the chip's master must be clocked from that pin (or from
-a buffer tree that the chip times from it), not from ``clk``. At power-up the divider's
-phase is set by the two resets (see *Resets*). In shift mode the mux gives the control
-domain ``clk``, and ``s_axil_aclk`` then follows ``clk`` at 10 ns.
+The control clock ``ctl_clk`` comes from a divider register (``u_clk/divider_reg``) and
+is defined on the kit buffer after it (``u_clk/u_ctl_buf/Y``). It passes the scan clock
+mux (``u_clk/u_scan_mux``) and a buffer (``u_clk/u_aclk_buf``) and leaves the block as
+``s_axil_aclk``, a generated clock on the port. Each rising edge of ``s_axil_aclk``
+therefore follows every second rising edge of ``clk``, later by the clock tree's delay to
+the divider, the divider's clock-to-output and the cells on the way to the port. The two
+are one clock family, and the block times every path between them. The AXI4-Lite budgets
+count from ``s_axil_aclk`` at the port, so the chip's master must be clocked from that
+pin (or from a buffer tree that the chip times from it), not from ``clk``. At power-up
+the divider's phase is set by the two resets (see *Resets*). In shift mode the mux gives
+the control domain ``clk``, and ``s_axil_aclk`` then follows ``clk`` at 10 ns.
 
-No run record gives the forwarded clock's arrival at the port against ``clk`` yet. The
-flattened SDC of the hand-off carries the generated clocks as sign-off reads them, so the
-chip's timer computes it from the block's views.
+Inside the block the tree clocks the divider early on purpose, so that the control
+domain's registers line up with the core's. In the third build the divider's clock
+arrived at 197 ps against 491 ps at an ordinary leaf, and after the tree stage the
+control domain's registers stood 2.7 ps before the core's (*bhs_top: third build, detailed
+route, GDS and sign-off*). The arrival of ``s_axil_aclk`` at its pin against ``clk`` at
+its pin has not been measured in any run yet. The chip's timer
+finds it by timing the block flat, with the hand-off's netlist, parasitics and flattened
+SDC, which carry the generated clocks as sign-off reads them. Whether the top's timing
+model carries the forwarded clock has not been checked.
 
 
 Resets
@@ -168,9 +197,10 @@ Resets
 
 ``rst_n`` resets the core and ``ctl_rst_n`` the control domain. Both are active low and
 asynchronous at the pins, and each meets a two-flop synchronizer on ``clk`` inside the
-block, so the clock must run while a reset is asserted or released. The SDC bounds each
-reset wire to one ``clk`` period (1,111 ps, from the clock's edge) and checks no hold on
-it.
+block. The control reset then passes a second one on ``ctl_clk``. The clock must
+therefore run while a reset is asserted or released. The SDC bounds each reset wire to
+one ``clk`` period (1,111 ps in the functional mode, from the clock's edge) and checks no
+hold on it.
 
 .. list-table:: Reset rules for the chip
    :header-rows: 1
@@ -203,12 +233,15 @@ Port budgets
 ------------
 
 The block's SDC gives every port an outside delay, which is the time the chip may take
-between its register and the block's pin. The delays count from the mean clock arrival
-at the block's registers, which the flattened SDC writes as a ``-reference_pin`` on one
-register near that mean. Minimum delays are 0. The block assumes a ``BUFx4_ASAP7_75t_R``
-driving each input and 10 fF on each output. The timing models carry the block's own
-clock insertion delay in their arcs from ``clk`` and ``s_axil_aclk``, so the chip's
-timer sees these budgets against the clock at the block's pins.
+between its register and the block's pin. On ``clk`` the delays count from the mean clock
+arrival at the block's registers, which the flattened SDC writes as a ``-reference_pin``
+on the register nearest that mean. At SS that mean lay 668.5 ps after ``clk`` at the pin
+in the third build (*bhs_top: complete sign-off run on the third build*) and 937.8 ps in
+the fifth top at global route (*bhs_top: port registers on the fifth top's tree*). The
+AXI4-Lite delays count from ``s_axil_aclk`` at its pin. Minimum delays are 0. The block
+assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. The timing
+models carry the block's own clock insertion delay in their arcs from ``clk``, so the
+chip's timer sees these budgets against the clock at the block's pins.
 
 .. list-table:: Budgets outside the block
    :header-rows: 1
@@ -231,29 +264,63 @@ timer sees these budgets against the clock at the block's pins.
      - 1,000 ps
      - 1,180 ps of the 2,222 ps period
    * - ``scan_*``
-     - every clock
+     - ``clk``
      - 30% of the period (3 ns in shift)
      - 7 ns in shift, less the uncertainty
    * - ``rst_n``, ``ctl_rst_n``
      - ``clk``
-     - 0, with the wire bounded to 1,111 ps
+     - 0, with the wire bounded to one period
      -
+
+Every output except ``s_axil_aclk`` comes from a register. The inputs are not all
+registered at the pin. Most data inputs go straight to registers, but each handshake
+input is first combined with the block's own ready or valid, so that it meets logic
+before a register. These are ``s_axis_soft_tvalid``, ``m_axis_rpt_tready`` and the
+AXI4-Lite valid and ready inputs, and ``s_axis_soft_tlast`` joins them in the framing
+check (see *Soft data and the channel sequencer*). The time left inside the block covers
+that logic as well as the wire.
 
 The chip's own registers on these paths should be timed with the same grade (see
 *Constraints and the grade*), since the budgets were split under it. Sign-off holds the
-clock arrival of every port register within 5% of the period (55.6 ps) of that mean,
-which the third top misses on three registers (see *Open items*).
+clock arrival of every port register within 5% of its clock's period from the mean (55.6
+ps on ``clk``, 111.1 ps on ``ctl_clk``). The third top misses this on 3 of 354 port
+registers, while the fifth top at global route is within it (see *Open items*).
 
 
 Supply
 ------
 
-The block has one supply, ``VDD`` and ``VSS``, with pins on M9 straps of 2 um in
-VSS-VDD pairs at a 6 um pitch across the L, and M8 straps of 1.42 um under them, one a
-net every 10.8 um, over the partitions too. The chip connects its bump array or its own
-metal above M9 to these straps. Inside, the partitions have their
-supply pins on M6, and the top reaches them from M9 with stacked vias, keeping M7 over
-the partitions free for the signals that cross them.
+The block has one supply, ``VDD`` and ``VSS``, whose pins are the M9 straps of the top
+grid. The chip connects its bump array or its own metal above M9 to these straps.
+Inside, the partitions have their supply pins on M6, and the top reaches them from M9
+with stacked vias, keeping M7 over the partitions free for the signals that cross them.
+
+The top grid was rebuilt after the third build for the top's 1% share of the static
+drop, so the third build's views carry the earlier grid. The new grid has been built
+on grid-only databases (*bhs_top: a top grid for the 1% static drop*) and in the fifth
+top up to global route (*bhs_top: fifth build to global route, on the new RTL and grid*),
+but no routed top carries it yet.
+
+.. list-table:: Top grid
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - current flow (``flow/top/pdn.tcl``)
+     - third build
+   * - M9 straps (the pins)
+     - 2 um, in VSS-VDD pairs at a 6 um pitch across the L
+     - 1.6 um, in pairs at a 24 um pitch
+   * - M8 straps
+     - 1.42 um, one a net every 10.8 um, over the whole L with the partitions
+     - none over the partitions
+   * - M7 pads of the stacks to the partition pins
+     - at most 0.63 um across (four via columns)
+     - as wide as the M9 strap
+   * - feed points assumed
+     - one bump a rail every 25 um in x and y on the M9 straps, the rails staggered by
+       half a pitch (427 ``VDD`` and 399 ``VSS`` points)
+     - the same array at 100 um (31 ``VDD`` and 22 ``VSS`` points)
 
 .. list-table:: Power and drop
    :header-rows: 1
@@ -265,20 +332,21 @@ the partitions free for the signals that cross them.
      - 593.83 mW in all, counting each partition at the 144.2 mW of its own run at TT
        on the bench's workload (*bhs_top: complete sign-off run on the third build*,
        *bhs_dec: sign-off of the second build*)
-   * - static drop per rail
+   * - static drop per rail (the specification's limit)
      - 2% in all, 1% in a partition and 1% at the top (7 mV each at the 0.7 V typical
        supply)
    * - partition feed
-     - current enters over the whole length of the partition's M6 supply straps, every
-       5.4 um
-   * - top feed
-     - one bump a rail every 25 um in x and y on the M9 straps, the two rails
-       staggered by half a pitch (427 ``VDD`` and 399 ``VSS`` points on the L)
+     - sign-off's drop check draws each partition's current at one point, on the centre
+       line of its M6 supply pins. Our own check of the top spreads it along the 36 pin
+       shapes, with a load every 5.4 um (*bhs_top: static drop of the top grid with the
+       partitions' current spread*)
 
 The 2% is the block's own share. The chip's package, bumps and any metal above M9 come
 on top of it, and the block's figures hold only if the chip feeds the M9 straps at least
-as densely as the 25 um array. At a 100 um array the same grid drops 8% (VDD) and 12%
-(VSS) by itself (*bhs_top: a top grid for the 1% static drop*).
+as densely as the 25 um array. On grid-only databases, with the top's own cells drawing
+a stand-in 23 mW, our check read 0.511% (VDD) and 0.614% (VSS) for the new grid at the 25
+um array, and 8% and 12% at a 100 um array (*bhs_top: a top grid for the 1% static
+drop*). The drop of a routed top on the new grid has not been measured yet.
 
 
 Scan
@@ -287,7 +355,7 @@ Scan
 The block is full scan with 184 chains. Chains never mix clock domains, and in shift
 mode every chain, the control domain's too, runs on ``clk``.
 
-.. list-table:: Scan chains (*bhs_top: third build, detailed route, GDS and sign-off*)
+.. list-table:: Scan chains (*bhs_dec: sign-off of the second build*, *bhs_top: third build, detailed route, GDS and sign-off*)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -316,18 +384,24 @@ mode every chain, the control domain's too, runs on ``clk``.
    * - scan port budget
      - 30% of the period in and out, 3 ns in shift
 
+The SDC has these two modes only. Capture (``scan_en`` = 0 with ``scan_mode`` = 1, the
+control domain on ``clk``) has no constraints of its own, so the block's views do not
+time it.
+
 The kit's scan flops (``SDFHx1`` and its larger sizes) have only a QN output, and each
-flop drives the next one's scan input from it, so every stage inverts. A pattern comes out of ``scan_out[i]``
-plain or inverted according to the number of flops and inverters on the chain, which
-the ATPG set-up must take from the netlist. All 184 chains were shifted in simulation of
+flop drives the next one's scan input from it, so every stage inverts. A pattern comes
+out of ``scan_out[i]`` plain or inverted according to the number of flops and inverters
+on the chain, which the ATPG set-up must take from the netlist. All 184 chains were shifted in simulation of
 the routed netlists, each with a delay equal to its flop count
 (*bhs_top: third build, detailed route, GDS and sign-off*).
 
-The chain order is written by the flow's stitching stage, in the database and in the
-final netlist (``bhs_top.v`` and ``bhs_dec.v`` of the hand-off), where each flop's scan
-input names the one before it. The flow also writes a summary, one line a chain with its
-flop count, clock domain, and first and last flop, to ``reports/scan_chains.txt`` in
-each level's build folder.
+The chain order is written by the flow's stitching stage, which runs with global
+placement and orders each chain by location. It is kept in the database and in the final
+netlist (``bhs_top.v`` and ``bhs_dec.v`` of the hand-off), where each flop's scan input
+leads back, through any hold buffers that repair put on the link, to the ``QN`` of the
+flop before it. The stitching stage also writes a summary, one line a chain with its
+flop count, clock domain, and first and last flop, to ``reports/scan_chains.txt`` in each
+level's build folder. That summary is not part of the hand-off.
 
 
 Constraints and the grade
@@ -335,14 +409,45 @@ Constraints and the grade
 
 Each level has two modes, ``func`` and ``shift``, and the project's SDC for a mode is
 ``constraints/LEVEL_MODE.sdc``, which reads the level's interface SDC and the grade
-(``constraints/bhs_grade.sdc``). The hand-off writes each mode at each corner flat, as
-sign-off reads it on the routed layout: every grade setting becomes a plain value and
-every port budget gets its reference pin. Times are in ps and capacitance in fF, as in
-the kit's cell libraries. The comments that give the reasons for the exceptions stay in
-the project's SDC files.
+(``constraints/bhs_grade.sdc``). The interface SDC takes its reference pins from
+sign-off's own script (``at_mean_arrival``), so a chip team reads the flattened SDC of
+the hand-off rather than the project's files. The hand-off writes each mode at each
+corner flat, reading the parasitics before the SDC as sign-off does, so that every grade
+setting becomes a plain value and every port budget gets its reference pin. Times are in
+ps and capacitance in fF, as in the kit's cell libraries. The comments that give the
+reasons for the exceptions stay in the project's SDC files.
 
-The grade is written by ``flow/grade_setup.tcl`` from the installed ASAP7 kit, and every
-stage of the flow and every SDC reads it.
+.. list-table:: Modes of ``bhs_top``
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - mode
+     - clocks
+     - settings and ports timed
+   * - ``func``
+     - ``clk`` at 1,111 ps. ``ctl_clk`` generated as ``clk`` divided by two on
+       ``u_clk/u_ctl_buf/Y``. ``s_axil_aclk`` generated from ``ctl_clk`` on its port
+     - ``scan_en`` and ``scan_mode`` held at 0, and the scan mux's ``clk`` leg cut.
+       Every port timed with the budgets of *Port budgets*
+   * - ``shift``
+     - ``clk`` at 10 ns. ``s_axil_aclk`` generated from ``clk`` on its port
+     - ``scan_en`` and ``scan_mode`` held at 1, and the scan mux's divider leg cut.
+       Paths from and to the soft-data, report and AXI4-Lite ports are false, so only
+       the scan ports and the resets are timed
+
+The partition's SDC has the same two modes on its single clock, with 917 ps outside
+delays on its ``llr_``, ``cfg_`` and ``rpt_`` ports and ``rst_n``, and a 111 ps minimum
+input delay
+(*Lengthwise-BHS specification*, section *Budgets and margins*).
+
+The grade set-up script ``flow/grade_setup.tcl`` reads the installed ASAP7 kit
+(``$FLOW_HOME/platforms/asap7``) and writes ``build/grade/grade.tcl``, which every stage
+of the flow and every SDC reads. It holds the kit's libraries by corner and threshold
+flavour, the SRAM views, the wire parasitics and the values below, which
+``constraints/bhs_grade.sdc`` then applies. The script also writes run-time copies of the
+kit's sequential libraries without the condition that disables the clock gate's output
+arc while the gate is held open, as sign-off does. Without them, OpenSTA leaves every
+register behind a clock gate unclocked in shift mode.
 
 .. list-table:: The grade
    :header-rows: 1
@@ -366,22 +471,27 @@ stage of the flow and every SDC reads it.
    * - transition limits
      - 80 ps on data, 50 ps on clock paths, at every corner
    * - clock trunk layers
-     - M5 and M6 in the partition, M6 and M7 at the top, at least 90% of the trunk's
-       length
+     - M5 and M6 in the partition, M6 and M7 at the top. The flow estimates clock wires
+       with their mean resistance and capacitance. The share of at least 90% of the
+       trunk's length on them is the specification's, checked on the routed layout
    * - routing layers
      - M2 to M6 for partition signals, M2 to M7 for the top's, M8 and M9 for power
 
 For the chip's own runs, we suggest the same grade on the logic around the block, so
 that the budgets of *Port budgets* mean the same on both sides. The simplest way is to
 take the ``set_timing_derate``, ``set_clock_uncertainty`` and ``set_max_transition``
-lines of the flattened SDC of the matching corner. To read the grade from source
-instead, run ``tclsh flow/grade_setup.tcl build/grade/grade.tcl`` against the chip's
-ASAP7 install (``$FLOW_HOME``), set ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or
-``fast`` and ``sram_masters`` to the chip's typical-only macros, and source
-``constraints/bhs_grade.sdc`` after the clocks are created. Note that the end-of-life
-derate and the 42 ps apply at SS alone. A chip run that loads several corners in one
-session reads each corner's model and parasitics for that corner (``read_liberty
--corner`` and ``read_spef -corner`` for each).
+lines of the flattened SDC of the matching corner, with the uncertainty put on the
+chip's own clocks. To read the grade from source instead, set ``FLOW_HOME`` to the
+chip's install of the flow scripts and run ``tclsh flow/grade_setup.tcl
+build/grade/grade.tcl``, then, in each timing session, set the environment variable
+``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` and the Tcl variable
+``sram_masters`` to the chip's typical-only macros, and source
+``constraints/bhs_grade.sdc`` after the clocks are created, from the folder that holds
+``build/grade``, since the SDC reads the grade by that relative path. The mended
+sequential libraries that the grade lists should be read in place of the kit's. Note
+that the end-of-life derate and the 42 ps apply at SS alone. The grade SDC takes one
+corner's values, so we time one corner a session, as the flow's reports and the
+hand-off do.
 
 
 Hand-off files
@@ -401,16 +511,17 @@ write one level.
    * - file
      - contents and origin
    * - ``LEVEL.gds``
-     - the flow's GDS, at the top with the partition's GDS in each instance
+     - the flow's GDS, at the top with the partition's GDS in each instance. The
+       kit's SRAM macros ship no layout, so their cells are empty
    * - ``LEVEL.lef``
      - abstract from ``write_abstract_lef``, at the top cut to the L
    * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models from ``write_timing_model``, one corner a session, on the
        extracted parasitics and the ``func`` SDC read without ``set_driving_cell``.
        The partition's are the flow's own views (``make dec-views``) where they are
-       newer than its final database
+       newer than its final database, and are otherwise written by the same script
    * - ``LEVEL.v``
-     - the flow's final netlist, without supply pins
+     - the flow's final netlist, without supply pins, fillers or tap cells
    * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - OpenRCX on the routed database with the kit's ``rcx_patterns.rules``. ASAP7 has
        one rule set, so the three files are copies of one extraction, as in sign-off
@@ -421,9 +532,10 @@ write one level.
        its routed length on each layer and its share on the trunk layers, with the
        totals against 90%
    * - ``MANIFEST.txt``
-     - each file with its SHA-256, the stage that wrote it (and for a copy, the build
-       file and its date) and the commit of the checkout that wrote it, marked
-       ``modified`` when the tree had local changes
+     - the final database that the level was taken from, with its date, then each file
+       with its SHA-256, the stage that wrote it (and for a copy, the build file and its
+       date) and the commit of the checkout that wrote it, marked ``modified`` when the
+       tree had local changes
 
 The timing models are written without the SDC's driving cell, because
 ``write_timing_model`` would count it into every arc (about 25 ps), and one corner a
@@ -432,77 +544,132 @@ clock-to-output and hides hold misses. The chip adds its own drivers. The models
 the block from its pins, so flat timing of the chip with the block's netlist and SPEF
 sees paths that the models cannot show (see the open items).
 
-Each level's logs, with the wall time and peak memory of every step, are kept in
-``build/handoff/logs/LEVEL``.
+The hand-off holds no simulation models of the SRAM macros. The kit ships no usable
+model of the two-port macros, so the project keeps its own models of all five in
+``rtl/macros`` (*Lengthwise-BHS specification*, section *Memories*), and a gate-level
+simulation of the block needs them.
+
+Each level's logs are kept in ``build/handoff/logs/LEVEL``, with the wall time and peak
+memory of every step that runs a tool in ``times.txt``.
 
 
 Open items
 ----------
 
-These are the project's open sign-off items as they stand at this hand-off, with their
-figures. Every figure is from the builds that the views come from.
+Nothing is signed off. These are the project's open sign-off items as they stand, with
+their figures and the run that gave each. For the partition the project's items are
+those of the fifth build, on the frozen RTL, while the views that can be handed off with
+the third top are the second build's, so both are given.
 
-.. list-table:: Open items of ``bhs_dec`` (*bhs_dec: sign-off of the second build*)
+.. list-table:: Open items of ``bhs_dec``
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 42 42
 
    * - item
-     - figure
+     - fifth build (*bhs_dec: fifth build, the frozen RTL to GDS on the current flow*)
+     - second build, the views of the hand-off (*bhs_dec: sign-off of the second build*)
    * - setup and hold
+     - setup -3.5 ps at SS on 1 endpoint (into ``u_synd/row_nonzero_q[8]_reg``), hold
+       -26.5 ps at FF on 66 endpoints, -19.2 ps at TT on 19 and -6.4 ps at SS on 1, the
+       worst into the scan input ``u_wb/mask_channel_low_reg/SI``, both modes
      - setup -9.0 ps at SS on 3 endpoints (into ``u_read/g_prior[51].value[0]_reg``),
        hold -16.8 ps at FF on 4 endpoints and -0.4 ps at TT on 1 (into
-       ``r0_column[3]_reg``), both modes. The input ports close with the 111 ps input
+       ``r0_column[3]_reg``), both modes. The input ports pass with the 111 ps input
        hold budget
    * - data transitions
+     - 32 pins over 80 ps at SS (20 at TT, 25 at FF), worst 252.6 ps at the root of the
+       scan-enable tree
      - 298 pins over 80 ps at SS (70 at TT, 54 at FF), worst 216 ps
    * - clock transitions
-     - sign-off: 7 of 12,219 register clock pins over 50 ps at TT, worst 52.1 ps. Our
-       own clock-pin check: 210 pins over 50 ps at SS (worst 120.8 ps) and 46 at FF
+     - 24 of 12,219 register clock pins over 50 ps at TT in sign-off, worst 65.2 ps at
+       ``u_read/g_prior[43].parity_reg/CLK``
+     - 7 of 12,219 register clock pins over 50 ps at TT in sign-off, worst 52.1 ps. Our
+       own clock-pin check found 210 pins over 50 ps at SS (worst 120.8 ps) and 46 at FF
        (worst 116.5 ps), first the inputs of the SRAM clock buffers
    * - IR drop
-     - 1.33% on ``VDD`` and 1.28% on ``VSS`` against 1%, worst at the FIFO SRAMs on
-       the south edge
+     - passes, 0.53% on ``VDD`` and 0.54% on ``VSS``
+     - 1.33% on ``VDD`` and 1.28% on ``VSS`` against 1%, worst at the FIFO SRAMs on the
+       south edge
 
-.. list-table:: Open items of ``bhs_top`` (*bhs_top: third build, detailed route, GDS and sign-off* and *bhs_top: complete sign-off run on the third build*)
+The fifth build's items are being worked on in the flow, and none of the following has
+been through sign-off. The ECO stage, now setup repair by threshold-voltage swaps, took
+setup to +0.6 ps in the flow's own session (*bhs_dec: ECO stage on the fifth build's
+routed database*). The global-route stage now repairs hold at FF, repairs slew a second
+time and sizes clock drivers again on the router's parasitics. A routed trial of its
+steps read +0.6 ps of setup at SS after the ECO and +2.7 ps of hold at FF in the flow's
+reports, with 64 slew misses on data nets and 20 register clock pins over 50 ps at TT
+(worst 60.7 ps), the latter from a leaf rule that has since been corrected (*bhs_dec:
+global-route stage for the sixth build*).
+
+.. list-table:: Open items of ``bhs_top`` (third build unless the row says otherwise)
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 60 22
 
    * - item
      - figure
+     - run
    * - setup and hold
      - setup -3.9 ps at SS (2 endpoints at a clock gate's enable). Hold -119.1, -121.4
        and -128.8 ps at SS, TT and FF on the divider's scan link
        (``u_clk/divider_reg`` to ``u_clk/divider_hold_reg/SI``). Shift hold -388.0 ps at
        SS on 62 endpoints (``scan_in`` into control-domain registers), output hold
        -14.8 ps at FF on 34 ``scan_out`` ports
+     - *bhs_top: third build, detailed route, GDS and sign-off*, *bhs_top: complete
+       sign-off run on the third build*
+   * - port input paths (fifth top at global route)
+     - setup -26.6 ps at SS and hold -50.0 ps at FF in the functional mode, both on
+       port input paths. Of these, 124.6 and 82.7 ps are the 5% derate on both clock
+       paths of about 940 ps, which get no reconvergence credit
+     - *bhs_top: fifth build to global route, on the new RTL and grid*, *bhs_top: port
+       registers on the fifth top's tree*
    * - flat hold into the partitions
      - -114.5 ps at FF into ``u_dec3``'s LLR input registers in flat timing, which the
        partition's fast view does not show. The capturing register stands 366 ps
        after the partition's clock pin, 96 ps of it in the first buffer behind a
        195 ps slew at the pin
+     - *bhs_top: complete sign-off run on the third build*
    * - data transitions
      - 215 pins over 80 ps at SS (26 at TT, 24 at FF), worst 406.7 ps
+     - *bhs_top: third build, detailed route, GDS and sign-off*
    * - clock transitions
      - 42 clock pins over 50 ps at SS, worst 195.8 ps at ``u_dec2/clk`` and 191.3 ps at
        ``u_dec3/clk``
+     - *bhs_top: third build, detailed route, GDS and sign-off*
    * - port skew
-     - 60.7 ps at SS at ``rpt_credit[0]_reg`` against 55.6 ps, 3 of 354 port registers
+     - 60.7 ps at SS at ``rpt_credit[0]_reg`` against 55.6 ps, 3 of 354 port
+       registers. On the fifth top at the tree stage and at global route no port
+       register is over its limit (worst +36.3 ps at SS, measured by sign-off's rule in
+       our own session)
+     - *bhs_top: complete sign-off run on the third build*, *bhs_top: port registers on
+       the fifth top's tree*
    * - clock trunk
      - 81.2% of the trunk's length on M6 and M7 against 90%, about 1,000 of 5,289 um on
-       M2 to M5
+       M2 to M5. On the fourth top's global route the trunk stays on M6 and M7, so the
+       loss comes in detailed routing
+     - *bhs_top: third build, detailed route, GDS and sign-off*, *Clock tree, hold and
+       feed trials for the fourth builds*
    * - IR drop
-     - 38.8% on ``VDD`` and 35.2% on ``VSS`` against 1%, worst at the partitions'
-       centres, where the analysis lets each partition's 144.2 mW enter at one point.
-       The share of the top grid itself has not been separated from that
+     - 38.8% on ``VDD`` and 35.2% on ``VSS`` against 1% in sign-off's run, which lets
+       each partition's 144.2 mW enter at one point. With the current spread along the
+       partition pins our own check reads 32.0% and 35.0%, so the third build's grid
+       misses its share by itself. The new grid reads 0.511% and 0.614% on grid-only
+       databases (see *Supply*) and has not been measured on a routed top
+     - *bhs_top: complete sign-off run on the third build*, *bhs_top: static drop of
+       the top grid with the partitions' current spread*, *bhs_top: a top grid for the
+       1% static drop*
    * - LVS
-     - 4,916 n-wells reach no tap. The points printed lie on filler cells inside
-       ``u_dec3``, while the partition's own run passes the same item on the same
-       GDS. Cause not found
+     - 4,916 n-wells reach no tap, 1,229 in each partition instance. Sign-off counts as
+       taps only the masters placed at the level it reads, and the third top placed
+       ``TAPCELL_ASAP7_75t_L`` while the partitions hold ``TAPCELL_ASAP7_75t_R``. The
+       top's floorplan now places the R tap, which no routed build has used yet. The
+       same swap on a copy of the third top passed every LVS item
+     - *bhs_top: n-wells without a tap*
    * - DRC
      - M7.W.2 (M7 at most 640 nm across) broken 421 times in the 639 windows the deck
        ran on, at the M7 pads of the stacked vias to the partitions' supply pins. The
        grid script now limits those pads to 0.63 um, which no routed build has used
        yet
+     - *bhs_top: complete sign-off run on the third build*
 
-The trunk figures of both levels (93.5% in the partition, 81.2% at the top) are also in
-the trunk reports of the hand-off, net by net.
+The hand-off's trunk report of each level lists the trunk net by net, with its total
+against 90%.
