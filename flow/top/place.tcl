@@ -49,6 +49,13 @@ puts "[llength [$group getInsts]] cells fenced into the south-east leg"
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+
+# Scan-mode inverter onto the clock mux
+# Both are instantiated in u_clk, and scan_mode is a case constant in every later stage, so
+# electrical repair never sees the inverter's output again. On the sixth top the placer left
+# the INVxp67 59 um from the mux, at 293 ps on the mux's B2 pin at SS.
+set mux [$block findInst {u_clk\/u_scan_mux}]
+[$block findInst {u_clk\/u_mode_inv}] setLocation {*}[$mux getLocation]
 source flow/top/scan_stitch.tcl
 global_connect
 
