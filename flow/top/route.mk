@@ -20,8 +20,10 @@ $(TOP)/7_hold.odb: $(call src,flow/hold.tcl) $(call src,flow/hold_cross.tcl) $(c
 $(TOP)/8_groute.odb: $(call src,flow/groute.tcl) $(call src,flow/clock_ports.tcl) $(call src,flow/top/groute_hold.tcl) \
   $(TOP)/7_hold.odb $(call src,$(TOP_SDC_func)) $(call src,constraints/bhs_top_shift.sdc) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top global route,$(TOP_STAGE) flow/groute.tcl,$(TOP)/logs/8_groute.log)
-	$(call run,bhs_top hold repair of the domain crossings after global route,PASS=cross $(TOP_STAGE) flow/top/groute_hold.tcl,$(TOP)/logs/8_groute_hold_cross.log)
 	$(call run,bhs_top hold repair in shift mode after global route,PASS=shift $(TOP_STAGE) flow/top/groute_hold.tcl,$(TOP)/logs/8_groute_hold_shift.log)
+	$(call run,bhs_top hold repair of the domain crossings after global route,PASS=cross $(TOP_STAGE) flow/top/groute_hold.tcl,$(TOP)/logs/8_groute_hold_cross.log)
+	$(call run,bhs_top electrical repair after global route,PASS=electrical $(TOP_STAGE) flow/top/groute_hold.tcl,$(TOP)/logs/8_groute_electrical.log)
+	$(call run,bhs_top hold repair at FF after the electrical repair,PASS=cross $(TOP_STAGE) flow/top/groute_hold.tcl,$(TOP)/logs/8_groute_hold_final.log)
 
 $(TOP)/8_groute_congestion.png: $(call src,flow/congestion_image.tcl) $(TOP)/8_groute.odb $(COMMON)
 	$(call run,bhs_top congestion map,QT_QPA_PLATFORM=offscreen DESIGN=bhs_top VIEWS=$(VIEWS) ODB=$(TOP)/8_groute.odb PNG=$@ \
