@@ -289,3 +289,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (router)
      - 64 slew misses on data nets
+   * - :doc:`top_groute_sixth`
+     - bhs_top
+     - global route and the repairs after it (RTL of b642d44, fifth partition's global-route views)
+     - -176.1
+     - -12,414.4
+     - +10.0
+     - 0
+     - not run
+     - 28,415 cells at global route, 19 slew pins at SS
