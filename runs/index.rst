@@ -298,3 +298,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not run
      - 28,415 cells at global route, 19 slew pins at SS
+   * - :doc:`top_clock_insertion_sixth`
+     - bhs_top
+     - clock trunks laid at placement, on a copy of the fifth top's placed database, through global route
+     - -62.6 (port inputs; -185.5 on the sixth top at the same stage)
+     - -1,239.5
+     - +10.0 after the first two hold passes of flow/top/groute_hold.tcl
+     - 0
+     - n/a
+     - partition pins 186 ps, register mean 574 ps at SS at the tree stage (904 ps before)

@@ -115,6 +115,10 @@ detailed_placement
 
 # Legal placement and supplies
 optimize_mirroring
+source flow/top/clock_trunk.tcl
+lay_clock_trunks clk bhs_dec u_clk/divider_reg BUFx16f_ASAP7_75t_SL 75 50
+size_clock_gates 16
+detailed_placement
 check_placement -verbose
 global_connect
 check_supplies

@@ -8,8 +8,10 @@ top-cts: $(TOP)/7_hold.odb $(TOP)/reports/7_hold_slow.txt $(TOP)/reports/7_hold_
 top-route: $(TOP)/9_route.odb $(TOP)/8_groute_congestion.png
 top-final: $(TOP)/final.gds $(TOP)/reports/final_slow.txt $(TOP)/reports/final_fast.txt $(TOP)/final.png
 
-$(TOP)/7_cts.odb: $(call src,flow/cts.tcl) $(call src,flow/clock_ports.tcl) $(TOP)/4_place.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
+$(TOP)/7_cts.odb: $(call src,flow/cts.tcl) $(call src,flow/clock_ports.tcl) $(call src,flow/top/divider_clock.tcl) \
+  $(TOP)/4_place.odb $(call src,$(TOP_SDC_func)) $(TOP_VIEWS) $(COMMON)
 	$(call run,bhs_top clock tree and setup repair,$(TOP_STAGE) flow/cts.tcl,$(TOP)/logs/7_cts.log)
+	$(call run,bhs_top clock of the divider,$(TOP_STAGE) flow/top/divider_clock.tcl,$(TOP)/logs/7_cts_divider.log)
 
 $(TOP)/7_hold.odb: $(call src,flow/hold.tcl) $(call src,flow/hold_cross.tcl) $(call src,flow/hold_shift.tcl) $(call src,flow/clock_ports.tcl) \
   $(TOP)/7_cts.odb $(call src,$(TOP_SDC_func)) $(call src,constraints/bhs_top_shift.sdc) $(TOP_VIEWS) $(COMMON)

@@ -38,6 +38,7 @@ $(TOP)/3_scan.odb: $(call src,flow/top/scan.tcl) $(TOP)/3_pdn.odb $(COMMON)
 	$(call run,bhs_top scan flops,$(TOP_OPENROAD) flow/top/scan.tcl,$(TOP)/logs/3_scan.log)
 
 $(TOP)/4_place.odb: $(call src,flow/top/place.tcl) $(call src,flow/top/scan_stitch.tcl) $(call src,flow/top/feeds.tcl) \
+  $(call src,flow/top/clock_trunk.tcl) \
   $(call src,flow/clock_ports.tcl) $(TOP)/3_scan.odb $(call src,$(TOP_SDC_func)) $(VIEWS)/bhs_dec_slow.lib $(COMMON)
 	$(call run,bhs_top placement with scan chains and repair,$(TOP_OPENROAD) flow/top/place.tcl,$(TOP)/logs/4_place.log)
 

@@ -1,0 +1,87 @@
+# Top: the clock divider's clock pin moved to a tree net beside it, after the tree stage
+
+source flow/common.tcl
+source flow/clock_ports.tcl
+set out $::env(OUT)
+load_stage $out/7_cts.odb slow
+
+# With the trunks of flow/top/clock_trunk.tcl the core domain's registers are clocked at
+# 574 ps at SS, and the divided domain's tree adds some 375 ps after the divider, so the
+# divider wants a clock that no tree net beside it carries. The climb of flow/cts.tcl took
+# its clock pin up the trunk to a net 86 um away, 134.7 ps at the pin. It goes instead onto
+# the tree net within reach that brings the control domain's registers closest to clk's
+# among those that keep the pin under the slew aim, which leaves that domain late: 77 ps at
+# SS and 15 ps at FF on the tree stage's database. The crossings had over 100 ps of setup
+# at SS there, and the hold repair of flow/hold_cross.tcl takes the rest.
+set divider u_clk/divider_reg
+set reach 60
+set slew_limit 45
+set tries 8
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin [[sta::sta_to_db_inst [get_cells $divider]] findITerm CLK]
+set home [$pin getNet]
+lassign [$pin getAvgXY] ok px py
+
+# Ungated nets of the clk tree, from the port down through its buffers
+set candidates {}
+set stack [list [[$block findBTerm clk] getNet]]
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  lappend candidates $net
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set below [[$inst findITerm Y] getNet]
+    if {$below ne "NULL"} { lappend stack $below }
+  }
+}
+
+# The nets within reach, nearest in arrival to what the divider needs first. Each trial
+# updates the whole timing, so only the likeliest are tried.
+set need [expr {[pin_clock_arrival $divider/CLK clk] - [register_mean ctl_clk] + [register_mean clk]}]
+set ranked {}
+foreach net $candidates {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set near ""
+  foreach term [$net getITerms] {
+    if {$term eq $pin} continue
+    lassign [$term getAvgXY] ok x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$near eq "" || $d < $near} { set near $d }
+  }
+  if {$near eq "" || $near > $reach * $dbu} continue
+  set arrival [pin_clock_arrival [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName] clk]
+  lappend ranked [list [expr {abs($arrival - $need)}] $net $near]
+}
+
+set best ""
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
+  lassign $entry off net near
+  $pin disconnect
+  $pin connect $net
+  estimate_parasitics -placement
+  set gap [expr {[register_mean ctl_clk] - [register_mean clk]}]
+  set slew [get_property [get_pins $divider/CLK] slew_max]
+  puts [format "%s on %s (%.1f um): ctl_clk registers %.1f ps after clk's, %.1f ps at its clock pin" \
+    $divider [$net getName] [expr {$near / double($dbu)}] $gap $slew]
+  set fits [expr {$slew <= $slew_limit}]
+  if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits && abs($gap) < abs($best_gap))} {
+    lassign [list $net $fits $gap $slew] best best_fits best_gap best_slew
+  }
+}
+if {$best eq ""} { error "no clk tree net within $reach um of $divider" }
+$pin disconnect
+$pin connect $best
+remove_unloaded_buffers $home
+puts [format "%s stays on %s: ctl_clk %.1f ps after clk, %.1f ps at its clock pin" $divider [$best getName] $best_gap $best_slew]
+
+estimate_parasitics -placement
+report_slack "after the divider's clock"
+
+check_placement -verbose
+global_connect
+write_db $out/7_cts.odb
