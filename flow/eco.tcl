@@ -36,8 +36,8 @@ report_misses "routed"
 # that pass, with 1.27 million violations against the wires that it may not touch. Hold,
 # slew and capacitance are therefore closed before detailed routing, and only reported
 # here.
-if {[sta::worst_slack -max] >= 0} {
-  puts "ECO: setup met, $out/10_eco.odb is the routed database unchanged"
+if {[sta::worst_slack -max] >= 0 && [sta::max_slew_violation_count] == 0} {
+  puts "ECO: setup and slew met, $out/10_eco.odb is the routed database unchanged"
   write_db $out/10_eco.odb
   exit
 }
@@ -74,6 +74,30 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal -skip_size_down
 report_misses "after the swaps"
+
+# Slew by the same means: the driver of each net over the limit goes to the fastest
+# threshold. The sixth partition build was routed with six pins at 80.1 to 84.1 ps at SS.
+set report $out/eco_slew_[pid].txt
+report_check_types -max_slew -violators > $report
+set channel [open $report]
+set lines [split [read $channel] "\n"]
+close $channel
+file delete $report
+set faster 0
+foreach line $lines {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { error "ECO: no pin $name in the slew report" }
+  set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} $master -> cell]} continue
+  replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */${cell}_ASAP7_75t_SL] 0]
+  puts "ECO: $name at [string trim [lindex $line 2]] ps, driver [$inst getName] $master to SLVT"
+  incr faster
+}
+if {$faster} { report_misses "after the slew swaps" }
 
 set swapped 0
 dict for {name outline} [outlines] {
