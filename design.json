@@ -23,6 +23,7 @@
     "rtl/macros/fakeram7_256x256.v",
     "rtl/common/bhs_sync.sv",
     "rtl/common/bhs_sram_sp256x256.sv",
+    "rtl/common/bhs_axis_slice.sv",
     "rtl/top/bhs_clk.sv",
     "rtl/top/bhs_axil.sv",
     "rtl/top/bhs_dist.sv",

@@ -1,6 +1,6 @@
 // Lengthwise-BHS top level with the four decoder partitions, the soft-data
-// distributor, the report collector, fitter and ranker, the control port and
-// the three statistics memories.
+// distributor, the report collector, fitter and ranker, the control port, the
+// three statistics memories and the register slices of the two streams.
 module bhs_top (
   input  logic          clk,
   input  logic          rst_n,
@@ -8,7 +8,9 @@ module bhs_top (
 
   input  logic          s_axis_soft_tvalid,
   output logic          s_axis_soft_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0]  s_axis_soft_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]   s_axis_soft_tuser,
   input  logic          s_axis_soft_tlast,
 
@@ -186,6 +188,29 @@ module bhs_top (
     .rank_rdata(rank_rdata)
   );
 
+  // Soft-data slice. Its in_ready follows the distributor's registered ready a
+  // cycle later, so the port stays closed while the distributor is, and up to
+  // two beats wait in the slice where the distributor stops.
+  logic         soft_valid;
+  logic         soft_ready;
+  logic [119:0] soft_data;
+  logic [15:0]  soft_user;
+  logic         soft_last;
+
+  bhs_axis_slice #(
+    .WIDTH(137)
+  ) u_soft_slice (
+    .clk(clk),
+    .rst_n(core_sync_n),
+    .ready_enable(soft_ready),
+    .in_valid(s_axis_soft_tvalid),
+    .in_ready(s_axis_soft_tready),
+    .in_data({s_axis_soft_tuser, s_axis_soft_tlast, s_axis_soft_tdata[119:0]}),
+    .out_valid(soft_valid),
+    .out_ready(soft_ready),
+    .out_data({soft_user, soft_last, soft_data})
+  );
+
   // Distributor
   logic [3:0]   llr_valid;
   logic [239:0] llr_data;
@@ -201,11 +226,11 @@ module bhs_top (
     .clk(clk),
     .rst_n(core_rst_n),
     .port_rst_n(core_sync_n),
-    .s_axis_soft_tvalid(s_axis_soft_tvalid),
-    .s_axis_soft_tready(s_axis_soft_tready),
-    .s_axis_soft_tdata(s_axis_soft_tdata),
-    .s_axis_soft_tlast(s_axis_soft_tlast),
-    .s_axis_soft_tuser(s_axis_soft_tuser),
+    .s_axis_soft_tvalid(soft_valid),
+    .s_axis_soft_tready(soft_ready),
+    .s_axis_soft_tdata({8'd0, soft_data}),
+    .s_axis_soft_tlast(soft_last),
+    .s_axis_soft_tuser(soft_user),
     .stream_enable(stream_enable),
     .llr_table(llr_table),
     .max_iterations(max_iterations),
@@ -468,7 +493,11 @@ module bhs_top (
   );
 
   // Ranker and block reports
-  logic rank_open;
+  logic        rank_open;
+  logic        report_valid;
+  logic        report_ready;
+  logic [63:0] report_data;
+  logic        report_last;
 
   bhs_rank u_rank (
     .clk(clk),
@@ -494,10 +523,27 @@ module bhs_top (
     .window_address(window_address[6:2]),
     .window_ack(window_ack[3]),
     .window_rdata(rank_rdata),
-    .m_axis_rpt_tvalid(m_axis_rpt_tvalid),
-    .m_axis_rpt_tready(m_axis_rpt_tready),
-    .m_axis_rpt_tdata(m_axis_rpt_tdata),
-    .m_axis_rpt_tlast(m_axis_rpt_tlast)
+    .m_axis_rpt_tvalid(report_valid),
+    .m_axis_rpt_tready(report_ready),
+    .m_axis_rpt_tdata(report_data),
+    .m_axis_rpt_tlast(report_last)
+  );
+
+  // Report slice. m_axis_rpt_tready must still choose between holding and
+  // loading the output word in the cycle it is sampled, so it reaches the
+  // select of the slice's registers and nothing else.
+  bhs_axis_slice #(
+    .WIDTH(65)
+  ) u_report_slice (
+    .clk(clk),
+    .rst_n(core_sync_n),
+    .ready_enable(1'b1),
+    .in_valid(report_valid),
+    .in_ready(report_ready),
+    .in_data({report_last, report_data}),
+    .out_valid(m_axis_rpt_tvalid),
+    .out_ready(m_axis_rpt_tready),
+    .out_data({m_axis_rpt_tlast, m_axis_rpt_tdata})
   );
 
   // Anything between a fitted wordline and the end of its block report
