@@ -189,20 +189,68 @@ module bhs_top (
   );
 
   // Soft-data slice. Its in_ready follows the distributor's registered ready a
-  // cycle later, so the port stays closed while the distributor is, and up to
-  // two beats wait in the slice where the distributor stops.
+  // cycle later, so the port stays closed while the distributor is.
   logic         soft_valid;
   logic         soft_ready;
   logic [119:0] soft_data;
   logic [15:0]  soft_user;
   logic         soft_last;
+  logic         soft_open;
+
+  // Codeword boundary at the port. Without it the lag of in_ready would let
+  // the first beats of a codeword into the slice while the distributor holds
+  // the boundary, and the rest of that codeword would wait at the port. So we
+  // count the beats taken, from copies of the pins in plain registers, and
+  // take nothing after a tlast until the slice is empty and the distributor
+  // ready. The 232nd beat closes the port a cycle ahead, since its tlast is
+  // only seen once it has been taken.
+  logic       port_valid;
+  logic       port_last;
+  logic       port_ready;
+  logic       port_taken;
+  logic [7:0] port_beats;
+  logic [7:0] port_beats_next;
+  logic       port_closed;
+  logic       port_closed_next;
+  logic       port_release;
+  logic       port_last_due;
+
+  always_ff @(posedge clk) begin
+    port_valid <= s_axis_soft_tvalid;
+    port_last <= s_axis_soft_tlast;
+    port_ready <= s_axis_soft_tready;
+  end
+
+  assign port_taken = port_valid & port_ready;
+  assign port_release = ~soft_valid & soft_ready;
+
+  always_comb begin
+    port_beats_next = port_beats;
+    if (port_taken) begin
+      port_beats_next = (port_last || port_beats == 8'd231) ? 8'd0 : port_beats + 8'd1;
+    end
+  end
+
+  assign port_closed_next = (port_taken & port_last) | (port_closed & ~port_release);
+  assign port_last_due = s_axis_soft_tready & (port_beats_next == 8'd231);
+  assign soft_open = soft_ready & ~port_closed_next & ~port_last_due;
+
+  always_ff @(posedge clk) begin
+    if (!core_sync_n) begin
+      port_beats <= '0;
+      port_closed <= 1'b0;
+    end else begin
+      port_beats <= port_beats_next;
+      port_closed <= port_closed_next;
+    end
+  end
 
   bhs_axis_slice #(
     .WIDTH(137)
   ) u_soft_slice (
     .clk(clk),
     .rst_n(core_sync_n),
-    .ready_enable(soft_ready),
+    .ready_enable(soft_open),
     .in_valid(s_axis_soft_tvalid),
     .in_ready(s_axis_soft_tready),
     .in_data({s_axis_soft_tuser, s_axis_soft_tlast, s_axis_soft_tdata[119:0]}),
