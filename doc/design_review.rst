@@ -9,7 +9,8 @@ recomputing its budgets. Every fault found is listed below with the case that sh
 it, what we changed, and the test or run that covers it. A second reading of the plan
 against the requirements, after the first layouts, found R18 to R23. Each of those
 was first tested on the design as it then stood. A review of the first full pass
-through layout found R24 and R25, each a reason to change the top's frozen RTL.
+through layout found R24 and R25, each a reason to change the top's frozen RTL, and
+the global routes of the fifth and sixth tops found R26.
 
 Bench runs are named by level and plusarg (``bhs_dec`` bench run test=NAME), model
 tests by their name in the model's pytest suite, and flow runs by the report that
@@ -291,6 +292,38 @@ shows the result. "Planned" means the run does not exist yet.
        effect (no clear, no held code-table write, no new block).
      - ``bhs_top`` bench run test=rank,strobes (partial strobes to registers, CTRL,
        MAX_ITER, the LLR table and a window, each read back)
+   * - R26
+     - The specification had every port registered next to its pin, but
+       ``s_axis_soft_tvalid`` and ``tlast`` fed the distributor's acceptance,
+       framing check, beat count, choice of decoder and hold on code-table writes,
+       and ``m_axis_rpt_tready`` fed the ranker's report acceptance, ``rank_step``,
+       the score and the failed-codeword count. At global route in the functional
+       mode at SS, the fifth top missed setup by 26.6 ps from ``s_axis_soft_tvalid``
+       through 15 cells to ``cfg_data[1]_reg``, and the sixth by 185.5 ps from
+       ``m_axis_rpt_tready`` through 13 cells and three hold buffers to
+       ``u_rank/rank_step[2]_reg``.
+     - serious
+     - A register slice of two entries (``bhs_axis_slice``) at each stream port,
+       with every output and ``tready`` from a register, and a beat count at the
+       soft-data port that closes it after ``tlast`` and ahead of the 232nd beat,
+       so that a started codeword is still taken whole. Each stream gains a cycle
+       of latency, the soft-data port idles two cycles between codewords, and the
+       beat after a misplaced ``tlast`` may wait in the slice. BLOCKS_DONE and the
+       next block's start count a report once it is in the slice. The top grows
+       by 1,045 cells in synthesis. The AXI4-Lite handshakes keep their logic,
+       whose worst path met setup by 275.9 ps on the sixth top.
+     - ``bhs_top`` bench runs test=block (report ``tready`` random every cycle) and
+       test=backpressure (report ``tready`` low for long stretches) stall the report
+       slice, and test=workload still gives a codeword interval of 569 cycles.
+       The soft-data slice is stalled only at codeword boundaries and after short
+       codewords (test=cfgbusy, test=rstctl,reduced, test=rstboth,framing), and its
+       skid entry is never filled, so a test that stalls it inside a codeword is
+       still to be written, on a bench of the slice alone. test=rstboth,framing
+       fails on the new RTL, because it checks the old ``tready`` cycle by cycle
+       after a misplaced ``tlast``, and test=powerup fails at the first sampled
+       cycle, before the reset has acted, on a report word that the slice shows
+       from its power-up state. Both runs are to be revised, and until then
+       sign-off's coverage and mutant checks cannot run.
 
 The review also checked, and found sound, the memory word layouts and depths, the
 6-cycle latency, the one-cycle two-minimum loop, the single-port schedules of the

@@ -131,17 +131,18 @@ edges right at the distributor. That gives the stream the tightest budget of the
 that drive ``s_axis_soft_tvalid``, ``tdata``, ``tuser`` and ``tlast``, and the one that
 takes ``s_axis_soft_tready``, should therefore stand at the notch edge next to the pins.
 
-Inside the block, ``s_axis_soft_tready`` comes straight from a register, and ``tdata``
-and ``tuser`` go to the distributor's input registers, which take them when a beat is
-accepted. ``tvalid`` and ``tlast`` pass logic before any register. ``tvalid`` is combined with
-``tready`` into the beat's acceptance, and with ``tlast`` it drives the framing check,
-the beat count, the choice of decoder and the hold on code-table writes, which end in
-registers such as ``s_axis_soft_tready_reg`` and ``cfg_data``. The 679 ps that the budget
-leaves inside the block at SS therefore cover that logic as well as the wire. On the
-fifth top at global route the worst setup path of the functional mode ran from
-``s_axis_soft_tvalid`` through 15 cells of input logic to ``cfg_data[1]_reg``, 26.6 ps
-short at SS, most of it the derate of the long clock paths (*bhs_top: fifth build to
-global route, on the new RTL and grid*, and see *Open items*).
+Inside the block the stream passes a register slice of two entries before the
+distributor, and ``s_axis_soft_tready`` comes straight from a register. ``tdata``,
+``tuser`` and ``tlast`` reach the slice's registers through at most one cell, and
+``tvalid`` through at most three, with no logic steered by a pin (*Lengthwise-BHS
+specification*, section *Stream ports*). So the 679 ps that the budget leaves inside
+the block at SS cover little more than the wire. Before the slice, ``tvalid`` and
+``tlast`` drove the distributor's acceptance, framing check and beat count directly,
+and on the fifth top at global route the worst setup path of the functional mode ran
+from ``s_axis_soft_tvalid`` through 15 cells to ``cfg_data[1]_reg``, 26.6 ps short at
+SS, most of it the derate of the long clock paths (*bhs_top: fifth build to global
+route, on the new RTL and grid*, and see *Open items*). No layout has been built with
+the slices yet.
 
 The stream follows the AXI4-Stream rules, with a codeword of exactly 232 beats
 (*Lengthwise-BHS interfaces*, section *Soft-data stream*).
@@ -272,13 +273,13 @@ chip's timer sees these budgets against the clock at the block's pins.
      - 0, with the wire bounded to one period
      -
 
-Every output except ``s_axil_aclk`` comes from a register. The inputs are not all
-registered at the pin. Most data inputs go straight to registers, but each handshake
-input is first combined with the block's own ready or valid, so that it meets logic
-before a register. These are ``s_axis_soft_tvalid``, ``m_axis_rpt_tready`` and the
-AXI4-Lite valid and ready inputs, and ``s_axis_soft_tlast`` joins them in the framing
-check (see *Soft data and the channel sequencer*). The time left inside the block covers
-that logic as well as the wire.
+Every output except ``s_axil_aclk`` comes from a register. The stream inputs enter
+register slices, where they pass at most three cells and steer nothing, except
+``m_axis_rpt_tready``, which must still choose whether the report slice holds its word
+and so reaches that slice's own registers and clock-gate enables through at most four
+cells (see *Soft data and the channel sequencer*). The AXI4-Lite valid and ready inputs
+are combined with the slave's own ready or valid and meet up to five cells before a
+register. The time left inside the block covers that logic as well as the wire.
 
 The chip's own registers on these paths should be timed with the same grade (see
 *Constraints and the grade*), since the budgets were split under it. Sign-off holds the
@@ -619,7 +620,8 @@ global-route stage for the sixth build*).
    * - port input paths (fifth top at global route)
      - setup -26.6 ps at SS and hold -50.0 ps at FF in the functional mode, both on
        port input paths. Of these, 124.6 and 82.7 ps are the 5% derate on both clock
-       paths of about 940 ps, which get no reconvergence credit
+       paths of about 940 ps, which get no reconvergence credit. The stream ports have
+       had register slices since (review row R26), and no layout has them yet
      - *bhs_top: fifth build to global route, on the new RTL and grid*, *bhs_top: port
        registers on the fifth top's tree*
    * - flat hold into the partitions

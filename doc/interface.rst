@@ -169,8 +169,12 @@ Top-level ports
      - ``clk`` in shift
      - chains. [42i + 41 : 42i] are partition i's, [183:168] the top's own 16
 
-Every input other than the clock and the resets is registered next to its pin, and
-every output other than ``s_axil_aclk`` comes from a register.
+Every output other than ``s_axil_aclk`` comes from a register. The two streams have a
+register slice of two entries at their pins, so their inputs steer no logic.
+``s_axis_soft_tdata``, ``tuser`` and ``tlast`` reach a register through at most one
+cell, ``s_axis_soft_tvalid`` through at most three, and ``m_axis_rpt_tready`` only
+reaches the report slice's own registers and clock-gate enables. The AXI4-Lite valid
+and ready inputs, and ``wstrb``, pass the slave's handshake logic before a register.
 
 
 Soft-data stream
@@ -186,17 +190,33 @@ carries half-column b: bits 40(b & 1) to 40(b & 1) + 39 of block column b >> 1, 
 j in ``tdata[3j + 2 : 3j]`` for bit 40(b & 1) + j. ``tuser`` is sampled on the first
 beat only and is returned in every report of the codeword as its tag.
 
-Between codewords ``tready`` is 1 only while stream enable (CTRL[0]) is set, a decoder
-holds a credit, no code-table or MAX_ITER write is held, the core domain is out of
-reset and no new block waits for the previous one to be scored (see *Blocks*). Once
-the first beat of a codeword has been taken, ``tready`` stays 1 until its last beat
-has been taken, unless the core is reset.
+The port has a register slice of two entries in front of the distributor, and
+``tready`` at the port is the distributor's ready of the cycle before. The port also
+counts the beats it takes. After a beat with ``tlast``, and after the 232nd beat of a
+codeword, it takes nothing more until the slice has passed every beat on and the
+distributor is ready for the next codeword, so the port's codeword boundary is the
+distributor's. A beat that passes the slice at once reaches the distributor one cycle
+after the port.
 
-So a codeword that has started is always taken whole, and clearing stream enable or
-holding a code-table write stops the stream at the next codeword boundary. While
-``tvalid`` is 1 the distributor takes one beat a cycle. Each sample becomes the 6-bit
-LLR ``LLR[o][sample]`` of the codeword's offset o (register map below), looked up as
-the beat passes, three cycles before it reaches the decoder.
+Between codewords the distributor is ready only while stream enable (CTRL[0]) is set,
+a decoder holds a credit, no code-table or MAX_ITER write is held, the core domain is
+out of reset and no new block waits for the previous one to be scored (see *Blocks*).
+Once it has taken the first beat of a codeword, it stays ready until it has taken the
+last beat, unless the core is reset.
+
+So a codeword that has started is taken whole, and clearing stream enable or holding a
+code-table write stops the stream at the next codeword boundary. At the port
+``tready`` rises a cycle after the distributor is ready at a boundary, and two
+codewords that follow each other at once leave the port idle for two cycles between
+them. Should one of the conditions above end in the cycle after the port opened, the
+codeword's first beat waits in the slice, and the rest of it at the port, until the
+distributor can start it. Within a codeword one beat a cycle is taken while ``tvalid``
+is 1. Because the port closes a cycle ahead of the 232nd beat, a sender that pauses
+just before that beat can see ``tready`` at 0 for a cycle. Each sample becomes the
+6-bit LLR ``LLR[o][sample]`` of the codeword's offset o (register map below), looked up
+on the beat's way to the decoder. A beat that passes the slice at once reaches the
+decoder four cycles after it was taken at the port, one cycle in the slice and three in
+the distributor.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -214,16 +234,23 @@ the next ``tlast``.
      - after it
    * - short, ``tlast`` on beat k (k = 1 to 231)
      - Beat k is the codeword's last data beat. The distributor completes the
-       codeword with 232 - k erasure beats, one a cycle, while ``tready`` stays 0.
+       codeword with 232 - k erasure beats, one a cycle, while its ready stays 0.
        An erasure carries LLR 0 in all 40 samples and is not looked up in the LLR
        table.
-     - The next beat taken is the first beat of a new codeword.
+     - The next beat taken is the first beat of a new codeword. The port sees
+       ``tlast`` only once it has taken beat k, so it may take that first beat in
+       the next cycle before it closes. The beat then waits in the slice until the
+       erasures are done and the distributor can start the codeword, and
+       ``tready`` stays 0 meanwhile.
    * - long, no ``tlast`` on beat 232
      - The codeword is cut after 232 beats as usual and decoded from them.
      - ``tready`` is 1, whatever stream enable and the decoders' credits say, and
        every beat up to and including the next beat with ``tlast`` is taken and
-       dropped. The beat after that is the first beat of a new codeword, which
-       waits for the usual conditions above.
+       dropped. ``tready`` is 0 for one cycle after beat 232, because the port closed
+       ahead of the ``tlast`` it expected there. The beat after the dropped
+       ``tlast`` is the first beat of a new codeword, which waits for the usual
+       conditions above. As after a short codeword, the port may take it in the
+       cycle after the ``tlast``, and it then waits in the slice.
 
 The broken codeword is decoded, reported and counted like any other. It keeps its
 tag (``tuser`` of its first beat) and its place in the read, wordline and block, and
@@ -244,10 +271,16 @@ Block-report stream
 ``m_axis_rpt_`` follows the AXI4-Stream rules. A word is sent in a cycle where
 ``tvalid`` and ``tready`` are both 1. Once ``tvalid`` is raised, it and ``tdata`` and
 ``tlast`` stay until the word is taken. A block report is two words, and ``tlast`` is
-1 on the second. ``tready`` may stay low for any time, and nothing is lost. While a
-block report waits, the ranker takes no further fitted wordlines, so the fitter, the
-collector and in the end the decoders and the soft stream stop one after the other
-until the report is taken.
+1 on the second. ``tready`` may stay low for any time, and nothing is lost.
+
+The port has a register slice of two entries behind the ranker, which holds one whole
+block report. A word reaches the port one cycle after the ranker sends it. The ranker
+counts a block in BLOCKS_DONE and goes on with the next block as soon as both words of
+its report are in the slice, so one report can wait at the port while the next block
+is scored. When that block's report is ready and the slice is still full, the ranker
+takes no further fitted wordlines, and the fitter, the collector and in the end the
+decoders and the soft stream stop one after the other until the port takes the
+waiting report.
 
 .. list-table:: Block report, word 0
    :header-rows: 1
@@ -302,8 +335,8 @@ sampled one.
 
 The first beat of a new block is not taken before the previous block has been
 scored, that is, before every codeword taken earlier has been counted, every wordline
-they completed has been fitted and the previous block's report has been taken on
-``m_axis_rpt_``. Until then ``s_axis_soft_tready`` stays 0 at the codeword boundary
+they completed has been fitted and the previous block's report has reached the report
+slice of ``m_axis_rpt_`` (see *Block-report stream*). Until then ``s_axis_soft_tready`` stays 0 at the codeword boundary
 and STATUS[7] is 1.
 
 Firmware follows these rules:
@@ -431,7 +464,8 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - BLOCKS_DONE
      - RO
      - 0
-     - block reports sent since reset or clear
+     - block reports sent since reset or clear, each counted once its two words
+       are in the report slice of ``m_axis_rpt_``
    * - 0x0100 + 8k
      - RANK_BLOCK[k]
      - RO
@@ -747,8 +781,9 @@ Shared resources and order
        writes these windows only while the stream is stopped.
    * - clear statistics
      - Updates, fits and window accesses wait until the clear has finished. A clear
-       that meets a block report waiting on ``m_axis_rpt_`` waits until the report
-       has been taken. The clear drops an unfinished block, so a new block that
+       that meets a block report still in the ranker waits until the report has
+       reached the report slice. A report already in the slice is kept and sent
+       after the clear. The clear drops an unfinished block, so a new block that
        waits behind it starts once the clear has finished and every codeword taken
        earlier has been counted.
    * - code-table or MAX_ITER write while decoding
@@ -782,12 +817,13 @@ core reset.
      - behaviour
    * - ``rst_n``
      - ``s_axis_soft_``
-     - ``tready`` is 0. A codeword that was under way is lost, and so are
-       erasures or a drop under way. The first beat taken after the reset starts a
-       codeword.
+     - ``tready`` is 0. A codeword that was under way is lost, and so are the
+       beats in the slice and erasures or a drop under way. The first beat taken
+       after the reset starts a codeword.
    * - ``rst_n``
      - ``m_axis_rpt_``
-     - ``tvalid`` is 0. A block report not yet sent is lost.
+     - ``tvalid`` is 0. A block report not yet sent is lost, in the ranker or in
+       the slice.
    * - ``rst_n``
      - ``s_axil_``
      - Keeps working. Registers answer as usual, window accesses get SLVERR, a held

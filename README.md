@@ -22,10 +22,16 @@ report, a review or a failing test. The freeze follows the second review of the 
 (review rows R18 to R23), which changed the decoding arithmetic (channel LLRs within 11,
 extrinsics within 5, so posteriors never clip) and the top's block boundaries (settings
 taken at a block's first beat). The partition's RTL has not changed since. The top's RTL
-changed once, at commit b642d44, for review rows R24 and R25 from the first full pass
+changed first at commit b642d44, for review rows R24 and R25 from the first full pass
 through layout: the distributor checks `tlast` against its beat count and resynchronizes
 on it with a sticky framing error in STATUS[8], and a write with partial strobes is
-answered with SLVERR. Both benches pass with coverage over 90% and the mutant bars met.
+answered with SLVERR. Both benches passed there with coverage over 90% and the mutant bars met.
+It changed again for review row R26: register slices of two entries at both stream
+ports, so that the stream inputs no longer reach the distributor's and ranker's logic. On that RTL two
+`bhs_top` bench runs fail (test=rstboth,framing checks the old `tready` cycle by cycle
+after a misplaced `tlast`, and test=powerup judges a report word before the reset has
+acted), so sign-off's coverage and mutant checks of the top cannot run until the bench
+is revised.
 
 The frozen partition RTL has been built on the current flow to GDS and through a complete
 `signoff run` (fifth build, [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)):
@@ -98,12 +104,15 @@ and 1) is no longer caught by any top test.
 
 What is closed: the specification, the interface document and the review table; the
 reference model and its vectors; the frozen RTL of both levels with both benches
-passing, coverage over 90% and the mutant bars met at both levels; constraints by level
+passing, coverage over 90% and the mutant bars met at both levels, the top's as it was
+before review row R26; constraints by level
 and mode that pass sign-off's early run; the flow from RTL to GDS at both levels (`make
 dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
 own-checks`, `make sim-checks`, each with its negative run).
 
-What is open: closure of the partition (the fifth build's misses as the table gives,
+What is open: a revision of the top's bench runs test=rstboth,framing and
+test=powerup for the port slices of R26, and then the top's coverage and mutants on
+that RTL; closure of the partition (the fifth build's misses as the table gives,
 with the new global-route stage still to be routed and signed off); the top's detailed
 route on the new RTL and grid and every sign-off item after it, which the third build's
 record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the top's port input
