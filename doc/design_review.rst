@@ -308,8 +308,9 @@ shows the result. "Planned" means the run does not exist yet.
        soft-data port that closes it after ``tlast`` and ahead of the 232nd beat,
        so that a started codeword is still taken whole. Each stream gains a cycle
        of latency, the soft-data port idles two cycles between codewords, and the
-       beat after a misplaced ``tlast`` may wait in the slice. BLOCKS_DONE and the
-       next block's start count a report once it is in the slice. The top grows
+       beat after a misplaced ``tlast`` may wait in the slice. BLOCKS_DONE counts a
+       report, and the next block may start, once the report is in the slice. The
+       top grows
        by 1,045 cells in synthesis. The AXI4-Lite handshakes keep their logic,
        whose worst path met setup by 275.9 ps on the sixth top.
      - ``bhs_top`` bench runs test=block (report ``tready`` random every cycle) and
