@@ -170,7 +170,8 @@ Top-level ports
      - chains. [42i + 41 : 42i] are partition i's, [183:168] the top's own 16
 
 Every output other than ``s_axil_aclk`` comes from a register. The two streams have a
-register slice of two entries at their pins, so their inputs steer no logic.
+register slice of two entries at their pins, so that no stream input reaches the
+distributor's or the ranker's logic.
 ``s_axis_soft_tdata``, ``tuser`` and ``tlast`` reach a register through at most one
 cell, ``s_axis_soft_tvalid`` through at most three, and ``m_axis_rpt_tready`` only
 reaches the report slice's own registers and clock-gate enables. The AXI4-Lite valid
@@ -336,8 +337,8 @@ sampled one.
 The first beat of a new block is not taken before the previous block has been
 scored, that is, before every codeword taken earlier has been counted, every wordline
 they completed has been fitted and the previous block's report has reached the report
-slice of ``m_axis_rpt_`` (see *Block-report stream*). Until then ``s_axis_soft_tready`` stays 0 at the codeword boundary
-and STATUS[7] is 1.
+slice of ``m_axis_rpt_`` (see *Block-report stream*). Until then
+``s_axis_soft_tready`` stays 0 at the codeword boundary and STATUS[7] is 1.
 
 Firmware follows these rules:
 
