@@ -6,6 +6,7 @@ module bhs_top_axis_check #(
   parameter int    FRAME = 0
 ) (
   input logic             sample,
+  input logic             enable,
   input logic             framing_free,
   input logic             accept_blocked,
   input logic             source_quiet,
@@ -34,8 +35,9 @@ module bhs_top_axis_check #(
 
   // accept_blocked is set while the receiver is in reset at the coming edge, source_quiet while
   // the sender's own reset has already cleared its registers, and resetting from the moment a
-  // reset pin falls, when a held beat may be dropped
-  always @(posedge sample) begin
+  // reset pin falls, when a held beat may be dropped. enable rises once the first reset has
+  // acted, since the port's registers hold anything before that.
+  always @(posedge sample) if (enable) begin
     accept_in_reset: assert (!(accept_blocked && tvalid && tready))
       else $error("%s: transfer accepted while the logic behind the port is in reset", NAME);
     valid_in_reset: assert (!(source_quiet && tvalid))

@@ -194,6 +194,18 @@ module bhs_top_tb;
   assign core_resetting = !rst_n || core_history[2:0] != '1;
   assign ctl_resetting = !ctl_rst_n || ctl_history[2:0] != '1;
 
+  // The stream ports are judged from the first edge at which the core reset
+  // has acted. Until then the slices show their power-up state, since the
+  // ports stop only within 10 clk cycles of the reset pin falling
+  // (Lengthwise-BHS interfaces, section Resets).
+  logic streams_checked;
+
+  initial streams_checked = 1'b0;
+
+  always @(posedge clk)
+    if (core_quiet)
+      streams_checked <= 1'b1;
+
   // Errors and watchdog
   int     errors;
   string  test;
@@ -227,6 +239,7 @@ module bhs_top_tb;
 
   bhs_top_axis_check #(.NAME("s_axis_soft"), .WIDTH(128), .USER(16), .FRAME(BEATS)) u_soft_check (
     .sample         (clk_sample),
+    .enable         (streams_checked),
     .framing_free   (soft_framing_free),
     .accept_blocked (core_blocked),
     .source_quiet   (1'b0),
@@ -242,6 +255,7 @@ module bhs_top_tb;
 
   bhs_top_axis_check #(.NAME("m_axis_rpt"), .WIDTH(64), .USER(1), .FRAME(2)) u_rpt_check (
     .sample         (clk_sample),
+    .enable         (streams_checked),
     .framing_free   (1'b0),
     .accept_blocked (1'b0),
     .source_quiet   (core_quiet),
@@ -566,7 +580,7 @@ module bhs_top_tb;
   end
 
   always @(posedge clk_sample) begin
-    if (m_axis_rpt_tvalid && m_axis_rpt_tready) begin
+    if (streams_checked && m_axis_rpt_tvalid && m_axis_rpt_tready) begin
       rpt_word.push_back(m_axis_rpt_tdata);
       rpt_last.push_back(m_axis_rpt_tlast);
     end
