@@ -2255,6 +2255,7 @@ module bhs_top_tb;
     int          long_index;
     int          broken;
     int          next_at;
+    int          waiting;
     int          wrong;
     bit          done;
     longint      tlast_at;
@@ -2316,9 +2317,16 @@ module bhs_top_tb;
       fail($sformatf("STATUS %08h after the long codeword, expected bit 8 (framing error) still 1", data));
     if (data[3:0] !== 4'h0)
       fail($sformatf("STATUS %08h after the long codeword: test setup expects all four decoders busy, so that the drop runs without a credit", data));
+    // The port may take the next first beat in the cycle after the dropped
+    // tlast, and the beat then waits in the slice
     step(200);
-    if (soft_started > started + long_index + 1)
-      fail($sformatf("%0d codewords started after the long codeword with stream enable 0", soft_started - started - long_index - 1));
+    if (ended + long_index < soft_last_cycle.size()) begin
+      tlast_at = soft_last_cycle[ended + long_index];
+      waiting = soft_started - started - long_index - 1;
+      if (waiting > 1 || (waiting == 1 && soft_first_cycle[started + long_index + 1] != tlast_at + 1))
+        fail($sformatf("%0d codewords started after the long codeword with stream enable 0, the first %0d edges after its tlast",
+                       waiting, soft_first_cycle[started + long_index + 1] - tlast_at));
+    end
     enabled_at = cycle;
     stream(1'b1);
 
@@ -2329,12 +2337,13 @@ module bhs_top_tb;
     soft_trace = 1'b0;
     soft_framing_free = 1'b0;
 
-    // tready after each short codeword's tlast: 0 while the missing beats are made up
+    // tready after each short codeword's tlast: the port may take the next
+    // first beat at edge 1, and is 0 from edge 2 while the missing beats are made up
     wrong = errors;
     for (int k = 1; k < long_index && ended + k < soft_last_cycle.size(); k++)
       if (beats[k] < BEATS) begin
         tlast_at = soft_last_cycle[ended + k];
-        for (int d = 1; d <= BEATS - beats[k]; d++)
+        for (int d = 2; d <= BEATS - beats[k]; d++)
           if (!soft_ready_at.exists(tlast_at + d) || soft_ready_at[tlast_at + d] !== 1'b0) begin
             fail($sformatf("short codeword %0d: tready 1 at edge %0d after its tlast, expected 0 while the %0d missing beats are made up",
                            k, d, BEATS - beats[k]));
@@ -2347,7 +2356,8 @@ module bhs_top_tb;
         $display("short codeword %0d: %0d beats, next first beat %0d edges after its tlast", k, beats[k], next_at);
       end
 
-    // tready through the long codeword's extra beats: 1 from the edge after beat 232
+    // tready through the long codeword's extra beats: 0 at the edge after beat
+    // 232, where the port closed ahead of the tlast it expected, then 1
     if (ended + long_index < soft_last_cycle.size()) begin
       tlast_at = soft_last_cycle[ended + long_index];
       beat_232 = -1;
@@ -2357,16 +2367,27 @@ module bhs_top_tb;
       if (beats_taken(soft_first_cycle[started + long_index], tlast_at) != beats[long_index])
         fail($sformatf("long codeword: %0d beats taken, expected %0d",
                        beats_taken(soft_first_cycle[started + long_index], tlast_at), beats[long_index]));
-      for (longint c = beat_232 + 1; c <= tlast_at; c++)
+      if (!soft_ready_at.exists(beat_232 + 1) || soft_ready_at[beat_232 + 1] !== 1'b0)
+        fail("long codeword: tready 1 at edge 1 after beat 232, expected 0 where the port closes ahead of the tlast it expected");
+      for (longint c = beat_232 + 2; c <= tlast_at; c++)
         if (soft_ready_at[c] !== 1'b1) begin
           fail($sformatf("long codeword: tready 0 at edge %0d after beat 232 while its extra beats were offered", c - beat_232));
           break;
         end
-      if (tlast_at - beat_232 != beats[long_index] - BEATS)
-        fail($sformatf("long codeword: %0d extra beats took %0d edges after beat 232", beats[long_index] - BEATS, tlast_at - beat_232));
+      if (tlast_at - beat_232 != beats[long_index] - BEATS + 1)
+        fail($sformatf("long codeword: %0d extra beats took %0d edges after beat 232, expected %0d", beats[long_index] - BEATS,
+                       tlast_at - beat_232, beats[long_index] - BEATS + 1));
+
+      // with stream enable 0, at most the next first beat at edge 1 after the
+      // dropped tlast, and tready 0 from edge 2
       next_at = started + long_index + 1 < soft_first_cycle.size() ? int'(soft_first_cycle[started + long_index + 1] - tlast_at) : -1;
-      if (soft_first_cycle.size() > started + long_index + 1 && soft_first_cycle[started + long_index + 1] <= enabled_at)
+      if (soft_first_cycle.size() > started + long_index + 1 && soft_first_cycle[started + long_index + 1] <= enabled_at && next_at != 1)
         fail($sformatf("codeword after the long one taken %0d edges after its tlast with stream enable 0", next_at));
+      for (longint c = tlast_at + 2; c <= enabled_at; c++)
+        if (!soft_ready_at.exists(c) || soft_ready_at[c] !== 1'b0) begin
+          fail($sformatf("tready 1 at edge %0d after the long codeword's dropped tlast with stream enable 0", c - tlast_at));
+          break;
+        end
       $display("long codeword: %0d extra beats in %0d edges after beat 232, next first beat %0d edges after its tlast",
                beats[long_index] - BEATS, tlast_at - beat_232, next_at);
     end
