@@ -72,7 +72,7 @@
       "+test=rstboth,framing",
       "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy",
-      "+test=backpressure",
+      "+test=backpressure,slices",
       "+test=collide",
       "+test=extreme",
       "+test=rank,strobes",

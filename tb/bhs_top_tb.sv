@@ -1229,6 +1229,7 @@ module bhs_top_tb;
         "framing": fork run_framing(); join
         "strobes": fork run_strobes(); join
         "reduced": fork run_reduced(); join
+        "slices": fork run_slices(); join
         default: begin
           $display("BENCH FAIL: unknown test %s", tests[i]);
           $fatal(1, "unknown test");
@@ -1913,6 +1914,145 @@ module bhs_top_tb;
       check_wordline(30 + w);
     check_reports();
     check_ranking();
+  endtask
+
+  // Both register slices under stalls
+  // The soft-data slice's skid entry can only fill at a codeword's start,
+  // since the distributor stays ready within a codeword and the port closes
+  // at its end. It fills when stream enable falls in the cycle in which the
+  // port takes the first beat: the port still takes the second beat, and the
+  // distributor no longer starts the codeword. So stream enable is cleared at
+  // each clk offset from the first beat in turn. Each offset must end with the
+  // codeword taken whole, or with at most the slice's two beats taken, tready
+  // at 0 and the rest taken once stream enable is set again.
+  localparam int SKID_OFFSETS = 16;
+
+  task automatic slices_soft();
+    int     skid [8];
+    int     started;
+    int     ended;
+    int     taken;
+    int     seen [4];
+    bit     closed;
+    bit     done;
+    longint deadline;
+
+    // noisy codewords where the skid entry fills, so that a wrong second beat shows
+    skid = '{p_iter1, p_zero, p_iter2, p_zero + 1, p_iter3, p_random, p_random + 1, p_iter2 + 1};
+    configure(1, 1, 16'h05C1, 32'd300);
+    clear_statistics();
+    seen = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < SKID_OFFSETS; k++) begin
+      stream(1'b1);
+      deadline = cycle + 2000;
+      while (!s_axis_soft_tready && cycle < deadline)
+        step();
+      if (!s_axis_soft_tready)
+        fail($sformatf("skid offset %0d: port not open with stream enable 1 and the decoders idle", k));
+      started = soft_started;
+      ended = soft_last_cycle.size();
+      fork
+        stream(1'b0);
+        begin
+          step(k);
+          send(skid[k % 8], 60 + k / 8, k % 8, 0);
+        end
+      join
+      step(40);
+      taken = soft_started > started ? soft_beat : 0;
+      if (taken > 2) begin
+        seen[3] = seen[3] + 1;
+        wait_ended(ended + 1, 1000, $sformatf("skid offset %0d, codeword started before stream enable fell", k), done);
+      end else begin
+        seen[taken] = seen[taken] + 1;
+        closed = 1'b1;
+        for (int c = 0; c < 100 && closed; c++) begin
+          step();
+          closed = !s_axis_soft_tready && soft_beat == taken;
+        end
+        if (!closed)
+          fail($sformatf("skid offset %0d: tready 1 after %0d beats were taken with stream enable 0", k, taken));
+        stream(1'b1);
+        wait_ended(ended + 1, 2000, $sformatf("skid offset %0d, after stream enable was set again", k), done);
+      end
+      $display("skid offset %0d: %0d beats taken with stream enable 0", k, taken > 2 ? BEATS : taken);
+    end
+    $display("check soft-data slice: offsets with 0, 1, 2 and all beats taken: %0d %0d %0d %0d",
+             seen[0], seen[1], seen[2], seen[3]);
+    if (seen[2] == 0)
+      fail("the soft-data slice's skid entry never filled: no offset left two beats in the slice");
+    wait_codewords(SKID_OFFSETS);
+    wait_reports(4);
+    check_wordline(60);
+    check_wordline(61);
+    check_reports();
+    check_ranking();
+  endtask
+
+  // With m_axis_rpt_tready held at 0 a block is counted once both words of its
+  // report are in the report slice, and the next blocks' reports wait behind
+  // it. Random tready then drains them and carries three more blocks.
+  task automatic slices_report();
+    int          light [6];
+    logic [31:0] data;
+    longint      deadline;
+
+    light = '{p_iter1, p_iter2, p_zero, p_random, p_iter1 + 1, p_zero + 1};
+    configure(1, 1, 16'h05C2, 32'd300);
+    clear_statistics();
+    stream(1'b1);
+    rpt_mode = 3;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[o % 6], 70, o, 0);
+    wait_codewords(8);
+    deadline = cycle + 4000;
+    do begin
+      step(40);
+      reg_read(BLOCKS_DONE_ADDR, data);
+    end while (data < 1 && cycle < deadline);
+    if (data !== 32'd1)
+      fail($sformatf("BLOCKS_DONE %0d with the first report held at the port, expected 1 once both its words are in the slice", data));
+    if (!m_axis_rpt_tvalid || m_axis_rpt_tlast || m_axis_rpt_tdata !== exp_report[0])
+      fail($sformatf("report word 0 not waiting at the port: tvalid %b tlast %b tdata %016h",
+                     m_axis_rpt_tvalid, m_axis_rpt_tlast, m_axis_rpt_tdata));
+
+    // two more blocks, whose reports cannot enter the full slice
+    /*verilator unroll_disable*/
+    for (int w = 1; w < 3; w++) begin
+      /*verilator unroll_disable*/
+      for (int o = 0; o < 8; o++)
+        send(light[(o + w) % 6], 70 + w, o, 0);
+    end
+    wait (soft_idle());
+    step(3000);
+    reg_expect(BLOCKS_DONE_ADDR, 32'd1, "BLOCKS_DONE with the report slice full");
+    if (rpt_word.size() != 0)
+      fail($sformatf("%0d report words taken with m_axis_rpt_tready at 0", rpt_word.size()));
+
+    rpt_mode = 1;
+    wait_codewords(24);
+    wait_reports(6);
+    reg_expect(BLOCKS_DONE_ADDR, 32'd3, "BLOCKS_DONE once the held reports were taken");
+    /*verilator unroll_disable*/
+    for (int w = 3; w < 6; w++) begin
+      /*verilator unroll_disable*/
+      for (int o = 0; o < 8; o++)
+        send(light[(o + w) % 6], 70 + w, o, 0);
+    end
+    wait_codewords(48);
+    wait_reports(12);
+    rpt_mode = 0;
+    for (int w = 0; w < 6; w++)
+      check_wordline(70 + w);
+    check_reports();
+    check_ranking();
+  endtask
+
+  task automatic run_slices();
+    slices_soft();
+    slices_report();
   endtask
 
   // Offsets of one wordline ending together
