@@ -152,7 +152,7 @@ shows the result. "Planned" means the run does not exist yet.
      - Credits on ``llr_`` and ``rpt_``, and the distributor tracks each decoder's
        credit itself.
      - ``bhs_dec`` bench run test=backpressure, ``bhs_top`` bench run
-       test=backpressure (report back-pressure while all four decoders report)
+       test=backpressure,slices (report back-pressure while all four decoders report)
    * - R12
      - Two read-modify-writes of one histogram or trajectory word, from decoders
        finishing together, lost an update.
@@ -313,18 +313,19 @@ shows the result. "Planned" means the run does not exist yet.
        top grows
        by 1,045 cells in synthesis. The AXI4-Lite handshakes keep their logic,
        whose worst path met setup by 275.9 ps on the sixth top.
-     - ``bhs_top`` bench runs test=block (report ``tready`` random every cycle) and
-       test=backpressure (report ``tready`` low for long stretches) stall the report
-       slice, and test=workload still gives a codeword interval of 569 cycles.
-       The soft-data slice is stalled only at codeword boundaries and after short
-       codewords (test=cfgbusy, test=rstctl,reduced, test=rstboth,framing), and its
-       skid entry is never filled, so a test that stalls it inside a codeword is
-       still to be written, on a bench of the slice alone. test=rstboth,framing
-       fails on the new RTL, because it checks the old ``tready`` cycle by cycle
-       after a misplaced ``tlast``, and test=powerup fails at the first sampled
-       cycle, before the reset has acted, on a report word that the slice shows
-       from its power-up state. Both runs are to be revised, and until then
-       sign-off's coverage and mutant checks cannot run.
+     - ``bhs_top`` bench run test=backpressure,slices stalls both slices. Its
+       test=slices holds the report ``tready`` at 0, so that BLOCKS_DONE counts a
+       report held whole in the report slice while two more wait behind it, and
+       then drives it at random every cycle, and its test=backpressure holds it low
+       for long stretches. The soft-data slice is stalled only at codeword
+       boundaries, since the distributor stays ready within a codeword and the
+       port closes at its end. test=slices clears stream enable at each of 16 clk
+       offsets from a codeword's first beat, and at one of them the skid entry
+       fills and two beats wait in the slice. The run fails if no offset fills it.
+       test=rstboth,framing checks ``tready`` at the port around a short and a long
+       codeword as the interfaces document now gives it, and test=powerup judges
+       the stream ports from the first edge at which the core reset has acted.
+       test=workload still gives a codeword interval of 569 cycles.
 
 The review also checked, and found sound, the memory word layouts and depths, the
 6-cycle latency, the one-cycle two-minimum loop, the single-port schedules of the
