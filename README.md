@@ -27,11 +27,13 @@ through layout: the distributor checks `tlast` against its beat count and resync
 on it with a sticky framing error in STATUS[8], and a write with partial strobes is
 answered with SLVERR. Both benches passed there with coverage over 90% and the mutant bars met.
 It changed again for review row R26: register slices of two entries at both stream
-ports, so that the stream inputs no longer reach the distributor's and ranker's logic. On that RTL two
-`bhs_top` bench runs fail (test=rstboth,framing checks the old `tready` cycle by cycle
-after a misplaced `tlast`, and test=powerup judges a report word before the reset has
-acted), so sign-off's coverage and mutant checks of the top cannot run until the bench
-is revised.
+ports, so that the stream inputs no longer reach the distributor's and ranker's logic.
+The top's bench was revised for it: test=rstboth,framing checks `tready` at the port as
+the interfaces document now gives it, test=powerup judges the stream ports once the
+reset has acted, and the new test=slices stalls both slices. On that RTL sign-off's
+design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 98.5% of
+lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
+codeword interval of 569 cycles.
 
 The frozen partition RTL has been built on the current flow to GDS and through a complete
 `signoff run` (fifth build, [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)):
@@ -104,15 +106,13 @@ and 1) is no longer caught by any top test.
 
 What is closed: the specification, the interface document and the review table; the
 reference model and its vectors; the frozen RTL of both levels with both benches
-passing, coverage over 90% and the mutant bars met at both levels, the top's as it was
-before review row R26; constraints by level
+passing, coverage over 90% and the mutant bars met at both levels, the top's also
+after review row R26; constraints by level
 and mode that pass sign-off's early run; the flow from RTL to GDS at both levels (`make
 dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
 own-checks`, `make sim-checks`, each with its negative run).
 
-What is open: a revision of the top's bench runs test=rstboth,framing and
-test=powerup for the port slices of R26, and then the top's coverage and mutants on
-that RTL; closure of the partition (the fifth build's misses as the table gives,
+What is open: closure of the partition (the fifth build's misses as the table gives,
 with the new global-route stage still to be routed and signed off); the top's detailed
 route on the new RTL and grid and every sign-off item after it, which the third build's
 record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the top's port input
