@@ -23,6 +23,7 @@
     "rtl/macros/fakeram7_256x256.v",
     "rtl/common/bhs_sync.sv",
     "rtl/common/bhs_sram_sp256x256.sv",
+    "rtl/common/bhs_axis_slice.sv",
     "rtl/top/bhs_clk.sv",
     "rtl/top/bhs_axil.sv",
     "rtl/top/bhs_dist.sv",
@@ -71,7 +72,7 @@
       "+test=rstboth,framing",
       "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy",
-      "+test=backpressure",
+      "+test=backpressure,slices",
       "+test=collide",
       "+test=extreme",
       "+test=rank,strobes",

@@ -194,6 +194,18 @@ module bhs_top_tb;
   assign core_resetting = !rst_n || core_history[2:0] != '1;
   assign ctl_resetting = !ctl_rst_n || ctl_history[2:0] != '1;
 
+  // The stream ports are judged from the first edge at which the core reset
+  // has acted. Until then the slices show their power-up state, since the
+  // ports stop only within 10 clk cycles of the reset pin falling
+  // (Lengthwise-BHS interfaces, section Resets).
+  logic streams_checked;
+
+  initial streams_checked = 1'b0;
+
+  always @(posedge clk)
+    if (core_quiet)
+      streams_checked <= 1'b1;
+
   // Errors and watchdog
   int     errors;
   string  test;
@@ -227,6 +239,7 @@ module bhs_top_tb;
 
   bhs_top_axis_check #(.NAME("s_axis_soft"), .WIDTH(128), .USER(16), .FRAME(BEATS)) u_soft_check (
     .sample         (clk_sample),
+    .enable         (streams_checked),
     .framing_free   (soft_framing_free),
     .accept_blocked (core_blocked),
     .source_quiet   (1'b0),
@@ -242,6 +255,7 @@ module bhs_top_tb;
 
   bhs_top_axis_check #(.NAME("m_axis_rpt"), .WIDTH(64), .USER(1), .FRAME(2)) u_rpt_check (
     .sample         (clk_sample),
+    .enable         (streams_checked),
     .framing_free   (1'b0),
     .accept_blocked (1'b0),
     .source_quiet   (core_quiet),
@@ -566,7 +580,7 @@ module bhs_top_tb;
   end
 
   always @(posedge clk_sample) begin
-    if (m_axis_rpt_tvalid && m_axis_rpt_tready) begin
+    if (streams_checked && m_axis_rpt_tvalid && m_axis_rpt_tready) begin
       rpt_word.push_back(m_axis_rpt_tdata);
       rpt_last.push_back(m_axis_rpt_tlast);
     end
@@ -1215,6 +1229,7 @@ module bhs_top_tb;
         "framing": fork run_framing(); join
         "strobes": fork run_strobes(); join
         "reduced": fork run_reduced(); join
+        "slices": fork run_slices(); join
         default: begin
           $display("BENCH FAIL: unknown test %s", tests[i]);
           $fatal(1, "unknown test");
@@ -1901,6 +1916,145 @@ module bhs_top_tb;
     check_ranking();
   endtask
 
+  // Both register slices under stalls
+  // The soft-data slice's skid entry can only fill at a codeword's start,
+  // since the distributor stays ready within a codeword and the port closes
+  // at its end. It fills when stream enable falls in the cycle in which the
+  // port takes the first beat: the port still takes the second beat, and the
+  // distributor no longer starts the codeword. So stream enable is cleared at
+  // each clk offset from the first beat in turn. Each offset must end with the
+  // codeword taken whole, or with at most the slice's two beats taken, tready
+  // at 0 and the rest taken once stream enable is set again.
+  localparam int SKID_OFFSETS = 16;
+
+  task automatic slices_soft();
+    int     skid [8];
+    int     started;
+    int     ended;
+    int     taken;
+    int     seen [4];
+    bit     closed;
+    bit     done;
+    longint deadline;
+
+    // noisy codewords where the skid entry fills, so that a wrong second beat shows
+    skid = '{p_iter1, p_zero, p_iter2, p_zero + 1, p_iter3, p_random, p_random + 1, p_iter2 + 1};
+    configure(1, 1, 16'h05C1, 32'd300);
+    clear_statistics();
+    seen = '{0, 0, 0, 0};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < SKID_OFFSETS; k++) begin
+      stream(1'b1);
+      deadline = cycle + 2000;
+      while (!s_axis_soft_tready && cycle < deadline)
+        step();
+      if (!s_axis_soft_tready)
+        fail($sformatf("skid offset %0d: port not open with stream enable 1 and the decoders idle", k));
+      started = soft_started;
+      ended = soft_last_cycle.size();
+      fork
+        stream(1'b0);
+        begin
+          step(k);
+          send(skid[k % 8], 60 + k / 8, k % 8, 0);
+        end
+      join
+      step(40);
+      taken = soft_started > started ? soft_beat : 0;
+      if (taken > 2) begin
+        seen[3] = seen[3] + 1;
+        wait_ended(ended + 1, 1000, $sformatf("skid offset %0d, codeword started before stream enable fell", k), done);
+      end else begin
+        seen[taken] = seen[taken] + 1;
+        closed = 1'b1;
+        for (int c = 0; c < 100 && closed; c++) begin
+          step();
+          closed = !s_axis_soft_tready && soft_beat == taken;
+        end
+        if (!closed)
+          fail($sformatf("skid offset %0d: tready 1 after %0d beats were taken with stream enable 0", k, taken));
+        stream(1'b1);
+        wait_ended(ended + 1, 2000, $sformatf("skid offset %0d, after stream enable was set again", k), done);
+      end
+      $display("skid offset %0d: %0d beats taken with stream enable 0", k, taken > 2 ? BEATS : taken);
+    end
+    $display("check soft-data slice: offsets with 0, 1, 2 and all beats taken: %0d %0d %0d %0d",
+             seen[0], seen[1], seen[2], seen[3]);
+    if (seen[2] == 0)
+      fail("the soft-data slice's skid entry never filled: no offset left two beats in the slice");
+    wait_codewords(SKID_OFFSETS);
+    wait_reports(4);
+    check_wordline(60);
+    check_wordline(61);
+    check_reports();
+    check_ranking();
+  endtask
+
+  // With m_axis_rpt_tready held at 0 a block is counted once both words of its
+  // report are in the report slice, and the next blocks' reports wait behind
+  // it. Random tready then drains them and carries three more blocks.
+  task automatic slices_report();
+    int          light [6];
+    logic [31:0] data;
+    longint      deadline;
+
+    light = '{p_iter1, p_iter2, p_zero, p_random, p_iter1 + 1, p_zero + 1};
+    configure(1, 1, 16'h05C2, 32'd300);
+    clear_statistics();
+    stream(1'b1);
+    rpt_mode = 3;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[o % 6], 70, o, 0);
+    wait_codewords(8);
+    deadline = cycle + 4000;
+    do begin
+      step(40);
+      reg_read(BLOCKS_DONE_ADDR, data);
+    end while (data < 1 && cycle < deadline);
+    if (data !== 32'd1)
+      fail($sformatf("BLOCKS_DONE %0d with the first report held at the port, expected 1 once both its words are in the slice", data));
+    if (!m_axis_rpt_tvalid || m_axis_rpt_tlast || m_axis_rpt_tdata !== exp_report[0])
+      fail($sformatf("report word 0 not waiting at the port: tvalid %b tlast %b tdata %016h",
+                     m_axis_rpt_tvalid, m_axis_rpt_tlast, m_axis_rpt_tdata));
+
+    // two more blocks, whose reports cannot enter the full slice
+    /*verilator unroll_disable*/
+    for (int w = 1; w < 3; w++) begin
+      /*verilator unroll_disable*/
+      for (int o = 0; o < 8; o++)
+        send(light[(o + w) % 6], 70 + w, o, 0);
+    end
+    wait (soft_idle());
+    step(3000);
+    reg_expect(BLOCKS_DONE_ADDR, 32'd1, "BLOCKS_DONE with the report slice full");
+    if (rpt_word.size() != 0)
+      fail($sformatf("%0d report words taken with m_axis_rpt_tready at 0", rpt_word.size()));
+
+    rpt_mode = 1;
+    wait_codewords(24);
+    wait_reports(6);
+    reg_expect(BLOCKS_DONE_ADDR, 32'd3, "BLOCKS_DONE once the held reports were taken");
+    /*verilator unroll_disable*/
+    for (int w = 3; w < 6; w++) begin
+      /*verilator unroll_disable*/
+      for (int o = 0; o < 8; o++)
+        send(light[(o + w) % 6], 70 + w, o, 0);
+    end
+    wait_codewords(48);
+    wait_reports(12);
+    rpt_mode = 0;
+    for (int w = 0; w < 6; w++)
+      check_wordline(70 + w);
+    check_reports();
+    check_ranking();
+  endtask
+
+  task automatic run_slices();
+    slices_soft();
+    slices_report();
+  endtask
+
   // Offsets of one wordline ending together
   // Codewords of 4, 3, 2 and 1 iterations start one iteration apart, so that
   // they end within a few cycles of each other and all update one histogram word.
@@ -2241,6 +2395,7 @@ module bhs_top_tb;
     int          long_index;
     int          broken;
     int          next_at;
+    int          waiting;
     int          wrong;
     bit          done;
     longint      tlast_at;
@@ -2302,9 +2457,16 @@ module bhs_top_tb;
       fail($sformatf("STATUS %08h after the long codeword, expected bit 8 (framing error) still 1", data));
     if (data[3:0] !== 4'h0)
       fail($sformatf("STATUS %08h after the long codeword: test setup expects all four decoders busy, so that the drop runs without a credit", data));
+    // The port may take the next first beat in the cycle after the dropped
+    // tlast, and the beat then waits in the slice
     step(200);
-    if (soft_started > started + long_index + 1)
-      fail($sformatf("%0d codewords started after the long codeword with stream enable 0", soft_started - started - long_index - 1));
+    if (ended + long_index < soft_last_cycle.size()) begin
+      tlast_at = soft_last_cycle[ended + long_index];
+      waiting = soft_started - started - long_index - 1;
+      if (waiting > 1 || (waiting == 1 && soft_first_cycle[started + long_index + 1] != tlast_at + 1))
+        fail($sformatf("%0d codewords started after the long codeword with stream enable 0, the first %0d edges after its tlast",
+                       waiting, soft_first_cycle[started + long_index + 1] - tlast_at));
+    end
     enabled_at = cycle;
     stream(1'b1);
 
@@ -2315,12 +2477,13 @@ module bhs_top_tb;
     soft_trace = 1'b0;
     soft_framing_free = 1'b0;
 
-    // tready after each short codeword's tlast: 0 while the missing beats are made up
+    // tready after each short codeword's tlast: the port may take the next
+    // first beat at edge 1, and is 0 from edge 2 while the missing beats are made up
     wrong = errors;
     for (int k = 1; k < long_index && ended + k < soft_last_cycle.size(); k++)
       if (beats[k] < BEATS) begin
         tlast_at = soft_last_cycle[ended + k];
-        for (int d = 1; d <= BEATS - beats[k]; d++)
+        for (int d = 2; d <= BEATS - beats[k]; d++)
           if (!soft_ready_at.exists(tlast_at + d) || soft_ready_at[tlast_at + d] !== 1'b0) begin
             fail($sformatf("short codeword %0d: tready 1 at edge %0d after its tlast, expected 0 while the %0d missing beats are made up",
                            k, d, BEATS - beats[k]));
@@ -2333,7 +2496,8 @@ module bhs_top_tb;
         $display("short codeword %0d: %0d beats, next first beat %0d edges after its tlast", k, beats[k], next_at);
       end
 
-    // tready through the long codeword's extra beats: 1 from the edge after beat 232
+    // tready through the long codeword's extra beats: 0 at the edge after beat
+    // 232, where the port closed ahead of the tlast it expected, then 1
     if (ended + long_index < soft_last_cycle.size()) begin
       tlast_at = soft_last_cycle[ended + long_index];
       beat_232 = -1;
@@ -2343,16 +2507,27 @@ module bhs_top_tb;
       if (beats_taken(soft_first_cycle[started + long_index], tlast_at) != beats[long_index])
         fail($sformatf("long codeword: %0d beats taken, expected %0d",
                        beats_taken(soft_first_cycle[started + long_index], tlast_at), beats[long_index]));
-      for (longint c = beat_232 + 1; c <= tlast_at; c++)
+      if (!soft_ready_at.exists(beat_232 + 1) || soft_ready_at[beat_232 + 1] !== 1'b0)
+        fail("long codeword: tready 1 at edge 1 after beat 232, expected 0 where the port closes ahead of the tlast it expected");
+      for (longint c = beat_232 + 2; c <= tlast_at; c++)
         if (soft_ready_at[c] !== 1'b1) begin
           fail($sformatf("long codeword: tready 0 at edge %0d after beat 232 while its extra beats were offered", c - beat_232));
           break;
         end
-      if (tlast_at - beat_232 != beats[long_index] - BEATS)
-        fail($sformatf("long codeword: %0d extra beats took %0d edges after beat 232", beats[long_index] - BEATS, tlast_at - beat_232));
+      if (tlast_at - beat_232 != beats[long_index] - BEATS + 1)
+        fail($sformatf("long codeword: %0d extra beats took %0d edges after beat 232, expected %0d", beats[long_index] - BEATS,
+                       tlast_at - beat_232, beats[long_index] - BEATS + 1));
+
+      // with stream enable 0, at most the next first beat at edge 1 after the
+      // dropped tlast, and tready 0 from edge 2
       next_at = started + long_index + 1 < soft_first_cycle.size() ? int'(soft_first_cycle[started + long_index + 1] - tlast_at) : -1;
-      if (soft_first_cycle.size() > started + long_index + 1 && soft_first_cycle[started + long_index + 1] <= enabled_at)
+      if (soft_first_cycle.size() > started + long_index + 1 && soft_first_cycle[started + long_index + 1] <= enabled_at && next_at != 1)
         fail($sformatf("codeword after the long one taken %0d edges after its tlast with stream enable 0", next_at));
+      for (longint c = tlast_at + 2; c <= enabled_at; c++)
+        if (!soft_ready_at.exists(c) || soft_ready_at[c] !== 1'b0) begin
+          fail($sformatf("tready 1 at edge %0d after the long codeword's dropped tlast with stream enable 0", c - tlast_at));
+          break;
+        end
       $display("long codeword: %0d extra beats in %0d edges after beat 232, next first beat %0d edges after its tlast",
                beats[long_index] - BEATS, tlast_at - beat_232, next_at);
     end

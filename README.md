@@ -22,10 +22,18 @@ report, a review or a failing test. The freeze follows the second review of the 
 (review rows R18 to R23), which changed the decoding arithmetic (channel LLRs within 11,
 extrinsics within 5, so posteriors never clip) and the top's block boundaries (settings
 taken at a block's first beat). The partition's RTL has not changed since. The top's RTL
-changed once, at commit b642d44, for review rows R24 and R25 from the first full pass
+changed first at commit b642d44, for review rows R24 and R25 from the first full pass
 through layout: the distributor checks `tlast` against its beat count and resynchronizes
 on it with a sticky framing error in STATUS[8], and a write with partial strobes is
-answered with SLVERR. Both benches pass with coverage over 90% and the mutant bars met.
+answered with SLVERR. Both benches passed there with coverage over 90% and the mutant bars met.
+It changed again for review row R26: register slices of two entries at both stream
+ports, so that the stream inputs no longer reach the distributor's and ranker's logic.
+The top's bench was revised for it: test=rstboth,framing checks `tready` at the port as
+the interfaces document now gives it, test=powerup judges the stream ports once the
+reset has acted, and the new test=slices stalls both slices. On that RTL sign-off's
+design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 98.5% of
+lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
+codeword interval of 569 cycles.
 
 The frozen partition RTL has been built on the current flow to GDS and through a complete
 `signoff run` (fifth build, [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)):
@@ -98,7 +106,8 @@ and 1) is no longer caught by any top test.
 
 What is closed: the specification, the interface document and the review table; the
 reference model and its vectors; the frozen RTL of both levels with both benches
-passing, coverage over 90% and the mutant bars met at both levels; constraints by level
+passing, coverage over 90% and the mutant bars met at both levels, the top's also
+after review row R26; constraints by level
 and mode that pass sign-off's early run; the flow from RTL to GDS at both levels (`make
 dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
 own-checks`, `make sim-checks`, each with its negative run).
