@@ -3,23 +3,18 @@
 source flow/common.tcl
 set out $::env(OUT)
 
-# Extracted parasitics for each corner. Read once without a corner, the fast corner's
-# hold came out a few ps away from sign-off's.
-proc read_extracted {spef} {
-  foreach role {slow fast} { read_spef -corner $role $spef }
-}
+# Extracted parasitics for each corner, from a session of their own: extract_parasitics
+# drops the router's patches from the database it runs on, and the sixth partition build,
+# written after it, lost them (19,855 M2 minimum-area and 21,360 V1 enclosure misses in
+# sign-off). Read once without a corner, the fast corner's hold came out a few ps away
+# from sign-off's.
+set spef_dir $out/eco_extracted
+exec env DATABASE=$out/9_route.odb OUT=$spef_dir openroad -no_init -exit checks/extract.tcl >@ stdout 2>@ stderr
 proc estimate_stage_parasitics {kind} {
-  global grade out
-  set spef $out/extracted_[pid].spef
-  if {![file exists $spef]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $grade(kit)/rcx_patterns.rules
-    write_spef $spef
-  }
-  read_extracted $spef
+  global spef_dir
+  foreach role {slow fast} { read_spef -corner $role $spef_dir/extracted.spef }
 }
 load_stage $out/9_route.odb {slow fast} extracted
-file delete $out/extracted_[pid].spef
 set block [ord::get_db_block]
 
 proc report_misses {label} {
@@ -91,6 +86,7 @@ foreach line $lines {
   set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
+  if {[$inst isDoNotTouch]} continue
   set master [[$inst getMaster] getName]
   if {![regexp {^(\w+)_ASAP7_75t_(L|R)$} $master -> cell]} continue
   replace_cell [get_cells [string map {\\ {}} [$inst getName]]] [lindex [get_lib_cells */${cell}_ASAP7_75t_SL] 0]
@@ -108,4 +104,17 @@ dict for {name outline} [outlines] {
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "ECO: cells were added or removed" }
 puts "ECO: $swapped cells swapped"
-write_db $out/10_eco.odb
+
+# The swaps go onto a fresh copy of the routed database. Written from this session, the
+# sixth partition build lost wires on the nets of the cells that repair_timing had
+# swapped (two and five nets open in sign-off), while the cells swapped by replace_cell
+# above kept theirs.
+set swaps $out/10_eco_swaps.txt
+set channel [open $swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters [$inst getName]] ne $master} { puts $channel [list [$inst getName] $master] }
+}
+close $channel
+exec env DATABASE=$out/9_route.odb SWAPS=$swaps OUTPUT=$out/10_eco.odb \
+  openroad -no_init -exit flow/eco_apply.tcl >@ stdout 2>@ stderr

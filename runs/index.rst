@@ -307,3 +307,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - n/a
      - partition pins 186 ps, register mean 574 ps at SS at the tree stage (904 ps before)
+   * - :doc:`dec_route_sixth`
+     - bhs_dec
+     - GDS and a complete sign-off run (first ECO); routing, DRC, LVS and parasitics fail on the ECO stage's lost patches and wires
+     - +0.2
+     - 0
+     - +3.6
+     - 0
+     - 0 (router); sign-off: 21,360 V1.M2.EN.2 and more in 80 of 400 windows
+     - sign-off passes slack, clocks, electrical, IR (0.527% and 0.538%)

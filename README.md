@@ -35,28 +35,38 @@ design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 
 lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
 codeword interval of 569 cycles.
 
-The frozen partition RTL has been built on the current flow to GDS and through a complete
-`signoff run` (fifth build, [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)):
-setup -3.5 ps at SS, hold -26.5 ps at FF, 32 slew pins and clock pins up to 65.2 ps at TT
-stay open, while the IR drop (0.53% and 0.54%), DRC, LVS, routing and the function
-checks pass. On that routed database the ECO stage, now setup repair by threshold-voltage
-swaps, took setup to +0.6 ps in the flow's own session
-([runs/dec_eco_fifth.rst](runs/dec_eco_fifth.rst)). The other three classes go back to
-the global-route stage, which now repairs hold at FF, repairs slew a second time and
-sizes or splits clock drivers on the router's parasitics. The stage itself ended at
-+5.2 ps of setup at SS and +6.6 ps of hold at FF with no slew miss, and with its clock
-driver rule corrected no register clock pin over 50 ps at SS; a routed trial of its
-steps read +0.6 ps and +2.7 ps after the ECO, with 64 slew misses on data nets
-([runs/dec_groute_sixth.rst](runs/dec_groute_sixth.rst)). The sixth build of the
-committed stage has not been routed or signed off yet. The top RTL of commit b642d44 has
-been through placement, the tree, hold repair and global route on that build's
-global-route views, with the new top grid
-([runs/top_groute_fifth.rst](runs/top_groute_fifth.rst)): in the functional mode -26.6
-ps of setup at SS and -50.0 ps of hold at FF, both on port input paths, where most of the
-gap is the derate of a clock path of about 940 ps
-([runs/top_clock_ports_fifth.rst](runs/top_clock_ports_fifth.rst)). The top grid was
-rebuilt for its 1% share of the static drop (M8 over the whole
-L, dense M9, bumps every 25 um), judged on grid-only databases
+The frozen partition RTL has been built to GDS on the current flow and through a complete
+`signoff run` (sixth build, [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst)).
+Setup, hold, data and clock transitions now pass sign-off, as do the IR drop, power, grid,
+placement and the function checks: the global-route stage repairs hold at FF and slew a
+second time and sizes or splits clock drivers on the router's parasitics, and the ECO
+stage on the routed database swaps thresholds for setup and for slew, which changes no
+wire. Four checks fail, routing, DRC, LVS and parasitics, all through the ECO stage as it
+stood: it extracted parasitics in the session whose database it wrote, which drops the
+router's patches (19,855 M2 minimum-area misses and 21,360 V1-to-M2 enclosure markers),
+and its `repair_timing` session lost wires on the nets of the one cell it swapped (five
+nets open). The stage now extracts in a session of its own and applies its swaps to a
+fresh copy of the routed database, which sign-off has not yet judged. LVS also misses 13
+stubs of 3 nm on M2 that the GDS step drops. The fifth build
+([runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)) passed DRC and LVS and missed
+timing and transitions.
+
+The top is not yet routed on the current RTL. Its sixth build went through global route
+on the fifth partition's global-route views
+([runs/top_groute_sixth.rst](runs/top_groute_sixth.rst)), where four repair sessions after
+the stage took FF hold to +10.0 ps and left setup misses only on `m_axis_rpt_tready`
+(-176.1 ps); its detailed route was stopped after three passes (22,153, 10,952 and 9,164
+violations, 78 min at 10 threads, 17.9 GB) to give the machine to the partition's
+sign-off. Two changes came out of it for the next top build. The clock port now drives
+two trunks laid before the tree, one up the channel to the partitions and one to the top's
+logic, which on a trial took the registers' mean clock arrival from 904 to 574 ps at SS
+and the port input misses at global route from -130.7 to -49.8 ps on soft data and from
+-185.5 to -62.6 ps on `m_axis_rpt_tready`
+([runs/top_clock_insertion_sixth.rst](runs/top_clock_insertion_sixth.rst)). The rest of
+those paths is logic between the pin and the first register, against the specification's
+rule that every port is registered next to its pin, hence review row R26. The top grid
+was rebuilt for its 1% share of the static drop (M8 over the whole L, dense M9, bumps
+every 25 um), judged on grid-only databases
 ([runs/top_ir_grid.rst](runs/top_ir_grid.rst)). The last top taken to GDS and through
 sign-off is older: RTL of commit 3ef4242 on the second partition build's views
 ([runs/top_route_third.rst](runs/top_route_third.rst),
@@ -74,15 +84,15 @@ Sign-off's figures of each full run are kept in `runs/signoff.csv`, which `signo
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 27 of 30 and 18 of 20 (`bhs_top`) | same runs |
 | partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (about 66,000 synthesized), 86,064 at global route in the fifth build | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
-| setup and hold, routed partition | 0 | setup -3.5 ps at SS (1 endpoint); hold -26.5 ps at FF (66 endpoints), -19.2 ps at TT, -6.4 ps at SS, worst on a scan input | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst) |
+| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF (sixth build; the flow's reports of the final database: setup +0.2 ps at SS, hold +3.6 ps at FF) | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst) |
 | setup and hold, routed top | 0 | sign-off's slack check: setup -3.9 ps at SS, hold -128.8 ps at FF (func), -388.0 ps at SS (shift); flat timing of both levels (`checks/flat_timing.py` as of commit 1a87ae3): setup -9.0 ps (the partition's own miss), hold -128.8 ps, and -114.5 ps into `u_dec3`'s LLR input registers, which the partition's fast view does not show | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage of the frozen RTL, commit 6de522f); 53.4% routed in the second build, reported beside it | `checks/utilization.py` on the fourth build's scan stage |
 | channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition routed (fifth build): 32 pins over 80 ps at SS, worst 252.6 ps on the scan-enable tree's root; top routed (third build): 215 over 80 ps at SS, worst 406.7 ps, and 42 clock pins over 50 ps | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| transitions | 80 ps data, 50 ps clock | partition routed (sixth build): sign-off's electrical and clock checks pass; top at global route (sixth build): 19 data pins over 80 ps at SS, worst 293.2 ps at the scan mux on a case-constant net, and the top's clock pins not yet measured routed; top routed (third build): 215 over 80 ps, 42 clock pins over 50 ps | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_groute_sixth.rst](runs/top_groute_sixth.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | global-route overflow | none, none in the central channel | partition 0 (fifth build); top 0 on every layer (fifth build, global route) | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_groute_fifth.rst](runs/top_groute_fifth.rst) |
-| routing, DRC, LVS, grid | clean | partition (fifth build): sign-off's routing, DRC (80 of 400 windows), LVS and grid pass; top (third build): routing and grid pass, LVS fails on wells (4,916 n-wells reach no tap), DRC fails on M7.W.2 (421 markers at the M7 pads of the stacked vias to the partitions' supply pins) in the 639 windows it ran on | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| routing, DRC, LVS, grid | clean | partition (sixth build, after the first ECO): grid and placement pass; routing, DRC and LVS fail on the router's patches lost in the ECO stage's extraction (19,855 M2 minimum-area misses, 21,360 V1.M2.EN.2 markers in 80 of 400 windows), 5 nets open by the ECO's swap session and 13 M2 stubs of 3 nm missing from the GDS; the fifth build, signed off before any ECO, passed them; top (third build): LVS fails on wells, DRC on M7.W.2 | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
 | static IR drop | at most 1% a rail at each level | partition (fifth build) 0.53% (VDD) and 0.54% (VSS), in sign-off's run; top: 38.8% and 35.2% in sign-off's run of the third build, with each partition's current entering at one point, and 0.511% and 0.614% by `checks/top_ir.py` on grid-only databases of the new grid with bumps every 25 um | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
 | port skew | at most 5% of the period | top: 60.7 ps at `rpt_credit[0]_reg` against 55.6 ps at SS (3 of 354 port registers) in the third build's sign-off; fifth top at global route +36.3 ps at worst, none over (our session, sign-off's rule) | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_clock_ports_fifth.rst](runs/top_clock_ports_fifth.rst) |
 | clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
@@ -94,31 +104,25 @@ releases the control reset before the divider runs (`checks/bench_negative.py
 control_release`), so CI leaves that break out. The four-state reset check does fail on
 that copy, and `make sim-checks-negative` runs it.
 
-Three mutants of the top's sign-off draw survive (27 of 30 are caught, over the bar of
-85%), all inside the partition instances. Two are one-to-one relabellings that no port
-can see: an inverted bit of `sweep_iteration` in `u_dec0`'s syndrome unit, which toggles
-every cycle and is right again at the only row that reports, and an inverted address bit
-of `u_dec2`'s minima memory on every read and write. The third changes the corrected-bit
-count of `u_dec1`'s odd-layer pass reports, a field that the top never reads; the
-partition's own bench sees that port. The bench test `reduced` catches a load-order
-mutant of `u_dec1` only on its drawn reading (slots 2 and 3); the other reading (slots 0
-and 1) is no longer caught by any top test.
+Mutants that survive stand here until a better test catches them. In the top's draw on
+the RTL of review row R26 (28 of 30 caught, 18 of 20 on control) four survive, all inside
+the partition instances: an inverted `sweep_iteration` in the syndrome unit, which
+toggles every cycle and is right again at the only row that reports, `corrected_next[6]`
+in the read unit, `position == 55` and `fetch_want` in the sequencer. None has a new test
+yet. In the partition's own draw of its sixth sign-off run the survivors include the
+minima's `spare_fetch_word` reset condition, an SRAM model's write data bit, a clock
+gate's scan enable and the `r4_position == 0` condition of the minima update, also
+without new tests yet. The bench test `reduced` catches a load-order mutant of `u_dec1`
+only on its drawn reading (slots 2 and 3); the other reading (slots 0 and 1) is no longer
+caught by any top test.
 
-What is closed: the specification, the interface document and the review table; the
-reference model and its vectors; the frozen RTL of both levels with both benches
-passing, coverage over 90% and the mutant bars met at both levels, the top's also
-after review row R26; constraints by level
-and mode that pass sign-off's early run; the flow from RTL to GDS at both levels (`make
-dec-final`, `make top-final`, `make signoff`); the project's own checks (`make
-own-checks`, `make sim-checks`, each with its negative run).
-
-What is open: closure of the partition (the fifth build's misses as the table gives,
-with the new global-route stage still to be routed and signed off); the top's detailed
-route on the new RTL and grid and every sign-off item after it, which the third build's
-record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the top's port input
-paths, which carry the derate of its long clock paths; the top's clock trunk share; the
-flat-timing hold miss into the partitions' input registers, which the partition's views
-do not show; and a `make signoff` run from a clean checkout. Figures in this file come from the runs named
+What is open: the partition's routing, DRC, LVS and parasitics checks on the mended ECO
+stage, and the GDS step's dropped stubs; the top's build on the R26 RTL, the clock trunks and
+the partition's final views, its detailed route and every sign-off item after it, which
+the third build's record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the
+top's clock trunk share; the flat-timing hold miss into the partitions' input registers,
+which the partition's views do not show; the surviving mutants; and a `make signoff` run
+from a clean checkout. Figures in this file come from the runs named
 in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
@@ -146,8 +150,8 @@ KLayout, Python 3 with NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in
 ## Building
 
 `make dec-place` takes the partition from RTL through detailed placement, `make
-dec-final` on through the clock tree, hold repair, routing, the ECO stage (setup repair
-by threshold-voltage swaps on the extracted wires, which changes no wire) and fill to its
+dec-final` on through the clock tree, hold repair, routing, the ECO stage (setup and slew repair
+by threshold-voltage swaps of combinational cells on the extracted wires, which changes no wire) and fill to its
 GDS, and `make
 top-final` builds the routed partition's views and takes the top to its GDS. `make
 signoff` runs both and then `signoff run` on each level and the project's own checks
