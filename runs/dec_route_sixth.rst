@@ -128,7 +128,8 @@ The 13 missing wires match the 13 warnings of the GDS step
 (``Joining path (or parts of it) because of short-edged begin or end segments``). Each is
 an M2 stub of 3 nm with a zero extension that the router left after a via, for example
 ``VIA23 ( 46740 * ) ( 46737 * 0 )`` on net32728. The fifth build's GDS step had none.
-Whether these are patches that the extraction cut short has not been checked.
+They are patches that the extraction cut short: the mended stage's GDS step below gives
+no such warning, and sign-off's LVS then finds every wire.
 
 Own checks
 ----------
@@ -161,7 +162,18 @@ copy (``build/flow_dec_eco4``)::
     ECO: 7 cells swapped
     ECO: 7 masters swapped on the routed database
 
-ECO4_RESULT
+``signoff run --only lvs,parasitics -j 6`` on its final database and GDS (a copy of the
+configuration pointed at ``build/flow_dec_eco4``, ``--out build/signoff/bhs_dec_eco4``),
+beside the CI run, gave::
+
+    FAIL  lvs          7 of 8 items passed, 470 s
+            fail pending/*: nothing fails under the pending row bhs_dec:lvs: remove the row
+    FAIL  parasitics   3 of 4 items passed, 642 s
+            fail pending/*: nothing fails under the pending row bhs_dec:parasitics: remove the row
+
+So LVS and parasitics pass on the mended stage: no open net and no wire missing from the
+GDS, whose step now gives no joining warning, and both rows are gone. Routing and DRC were not run on it
+in this session.
 
 What was not run
 ----------------

@@ -46,8 +46,8 @@ stood: it extracted parasitics in the session whose database it wrote, which dro
 router's patches (19,855 M2 minimum-area misses and 21,360 V1-to-M2 enclosure markers),
 and its `repair_timing` session lost wires on the nets of the one cell it swapped (five
 nets open). The stage now extracts in a session of its own and applies its swaps to a
-fresh copy of the routed database, which sign-off has not yet judged. LVS also misses 13
-stubs of 3 nm on M2 that the GDS step drops. The fifth build
+fresh copy of the routed database. On that copy sign-off's LVS and parasitics checks pass,
+with no open net and every wire in the GDS; its routing and DRC checks have not been run yet. The fifth build
 ([runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)) passed DRC and LVS and missed
 timing and transitions.
 
@@ -92,7 +92,7 @@ Sign-off's figures of each full run are kept in `runs/signoff.csv`, which `signo
 | SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
 | transitions | 80 ps data, 50 ps clock | partition routed (sixth build): sign-off's electrical and clock checks pass; top at global route (sixth build): 19 data pins over 80 ps at SS, worst 293.2 ps at the scan mux on a case-constant net, and the top's clock pins not yet measured routed; top routed (third build): 215 over 80 ps, 42 clock pins over 50 ps | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_groute_sixth.rst](runs/top_groute_sixth.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
 | global-route overflow | none, none in the central channel | partition 0 (fifth build); top 0 on every layer (fifth build, global route) | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_groute_fifth.rst](runs/top_groute_fifth.rst) |
-| routing, DRC, LVS, grid | clean | partition (sixth build, after the first ECO): grid and placement pass; routing, DRC and LVS fail on the router's patches lost in the ECO stage's extraction (19,855 M2 minimum-area misses, 21,360 V1.M2.EN.2 markers in 80 of 400 windows), 5 nets open by the ECO's swap session and 13 M2 stubs of 3 nm missing from the GDS; the fifth build, signed off before any ECO, passed them; top (third build): LVS fails on wells, DRC on M7.W.2 | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| routing, DRC, LVS, grid | clean | partition (sixth build, after the first ECO): grid and placement pass; routing, DRC and LVS fail on the router's patches lost in the ECO stage's extraction (19,855 M2 minimum-area misses, 21,360 V1.M2.EN.2 markers in 80 of 400 windows), 5 nets open by the ECO's swap session and 13 M2 stubs of 3 nm missing from the GDS; the fifth build, signed off before any ECO, passed them, and on the mended ECO stage's database LVS passes (routing and DRC not yet run); top (third build): LVS fails on wells, DRC on M7.W.2 | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
 | static IR drop | at most 1% a rail at each level | partition (fifth build) 0.53% (VDD) and 0.54% (VSS), in sign-off's run; top: 38.8% and 35.2% in sign-off's run of the third build, with each partition's current entering at one point, and 0.511% and 0.614% by `checks/top_ir.py` on grid-only databases of the new grid with bumps every 25 um | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
 | port skew | at most 5% of the period | top: 60.7 ps at `rpt_credit[0]_reg` against 55.6 ps at SS (3 of 354 port registers) in the third build's sign-off; fifth top at global route +36.3 ps at worst, none over (our session, sign-off's rule) | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_clock_ports_fifth.rst](runs/top_clock_ports_fifth.rst) |
 | clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
@@ -116,8 +116,8 @@ without new tests yet. The bench test `reduced` catches a load-order mutant of `
 only on its drawn reading (slots 2 and 3); the other reading (slots 0 and 1) is no longer
 caught by any top test.
 
-What is open: the partition's routing, DRC, LVS and parasitics checks on the mended ECO
-stage, and the GDS step's dropped stubs; the top's build on the R26 RTL, the clock trunks and
+What is open: the partition's routing and DRC checks and a complete sign-off run on the
+mended ECO stage; the top's build on the R26 RTL, the clock trunks and
 the partition's final views, its detailed route and every sign-off item after it, which
 the third build's record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the
 top's clock trunk share; the flat-timing hold miss into the partitions' input registers,
