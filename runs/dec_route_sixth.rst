@@ -175,6 +175,11 @@ So LVS and parasitics pass on the mended stage: no open net and no wire missing 
 GDS, whose step now gives no joining warning, and both rows are gone. Routing and DRC were not run on it
 in this session.
 
+A DRC run on the same database (``--only drc -j 4``, niced beside CI) was stopped for
+the end of the session after 40 of its 80 windows, so it gave no verdict. Counting the
+markers in those 40 windows' reports, V1.M2.EN.2 has 38 where the first ECO's database
+had 13,893 in the first 40 windows of its run; the remaining markers were not located.
+
 What was not run
 ----------------
 
