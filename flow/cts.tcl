@@ -57,13 +57,22 @@ proc leaf_buffers {net} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-# A BUFx12 drives the SRAM's two clock pins of 25 fF each, and loads its feeder with
-# 1.2 fF. A BUFx4f gave 141 ps at the pins; a BUFx12f a pin (2.3 fF each) slowed the
-# feeding branches so much that the tree's setup skew grew from 275 to 340 ps.
+# A BUFx12 drives one SRAM clock pin of 25 fF and loads its feeder with 1.2 fF. A BUFx4f
+# gave 141 ps at the pins; a BUFx12f a pin (2.3 fF each) slowed the feeding branches so
+# much that the tree's setup skew grew from 275 to 340 ps. One BUFx12 for both pins of an
+# SRAM (50 fF) read 55.5 to 58.2 ps at SS after routing in the sixth build, so each clock
+# pin now has a buffer of its own.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# Feeds are BUFx12 too (1.2 fF at the input): in the sixth build seven BUFx12f feeds
+# (2.3 fF each) hung on one tree net of eleven loads across the SRAM rows, 57.0 to
+# 61.5 ps at their inputs after routing. A feeder net now takes at most feed_loads added
+# buffer inputs; an SRAM whose nearest feeder is full goes to the next nearest leaf's.
+set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set feed_limit 30
+set feed_loads 3
+array set added_loads {}
 set sram_count 0
+set buffer_count 0
 foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst }]] {
   set terms [lmap entry $sram_clocks { if {[[lindex $entry 0] getInst] ne $inst} continue; lindex $entry 0 }]
   set name [lindex [lsearch -inline -index 0 $sram_clocks [lindex $terms 0]] 1]
@@ -71,53 +80,76 @@ foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst
   set pin [[lindex $terms 0] getBBox]
   set x [expr {[$pin xMin] - 2 * [$buffer_master getWidth]}]
   set y [$pin yMin]
-  set feeder $net
-  set distance 0
+  # Candidate feeders, nearest leaf first: the net one level above the leaf buffer
+  set candidates {}
   foreach leaf [leaf_buffers $net] {
     lassign [$leaf getLocation] leaf_x leaf_y
     set d [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$feeder eq $net || $d < $distance} {
-      set distance $d
-      set feeder [[$leaf findITerm A] getNet]
+    set feeder [[$leaf findITerm A] getNet]
+    set driver [$feeder getFirstOutput]
+    set parent ""
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feeder [[[$driver getInst] findITerm A] getNet]
+      set parent [$driver getInst]
     }
+    set need [llength $terms]
+    if {$parent ne ""} {
+      lassign [$parent getLocation] parent_x parent_y
+      if {abs($parent_x - $x) + abs($parent_y - $y) > $feed_limit * $dbu} { set need 1 }
+    }
+    lappend candidates [list $d $feeder $parent $need]
   }
-  set driver [$feeder getFirstOutput]
-  set parent ""
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set feeder [[[$driver getInst] findITerm A] getNet]
-    set parent [$driver getInst]
+  if {![llength $candidates]} { lappend candidates [list 0 $net "" [llength $terms]] }
+  set candidates [lsort -integer -index 0 $candidates]
+  set chosen [lindex $candidates 0]
+  foreach candidate $candidates {
+    lassign $candidate d feeder parent need
+    set key [$feeder getName]
+    if {![info exists added_loads($key)]} { set added_loads($key) 0 }
+    if {$added_loads($key) + $need <= $feed_loads} { set chosen $candidate; break }
   }
-  # A feed buffer beside that level's own buffer carries the wire to the SRAM's buffer
+  lassign $chosen distance feeder parent need
+  set key [$feeder getName]
+  if {![info exists added_loads($key)]} { set added_loads($key) 0 }
+  incr added_loads($key) $need
+  # A feed buffer beside that level's own buffer carries the wire to the SRAM's buffers
   # when it is long: hung on the feeder itself, that wire gave up to 112 ps at the SRAM
   # buffers' inputs at the tree stage (120.8 ps routed) in the second build, and the SRAM
   # buffer moved to the feeder left 393 ps at the SRAM pins.
+  set reach 0
   if {$parent ne ""} {
     lassign [$parent getLocation] parent_x parent_y
     set reach [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
-    if {$reach > $feed_limit * $dbu} {
-      set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$sram_count]
-      set feed_net [odb::dbNet_create $block clknet_sram_feed_$sram_count]
-      $feed_net setSigType CLOCK
-      [$feed findITerm A] connect $feeder
-      [$feed findITerm Y] connect $feed_net
-      $feed setLocation [expr {$parent_x + 2 * [$feed_master getWidth]}] $parent_y
-      $feed setPlacementStatus PLACED
-      puts [format "%s fed through %s over %.1f um" [$inst getName] [$feed getName] [expr {$reach / double($dbu)}]]
-      set feeder $feed_net
-    }
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$sram_count]
-  set branch [odb::dbNet_create $block clknet_sram_$sram_count]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $feeder
-  [$buffer findITerm Y] connect $branch
-  foreach term $terms { $term connect $branch }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  if {$reach > $feed_limit * $dbu} {
+    set feed [odb::dbInst_create $block $feed_master clkbuf_sram_feed_$sram_count]
+    set feed_net [odb::dbNet_create $block clknet_sram_feed_$sram_count]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect $feeder
+    [$feed findITerm Y] connect $feed_net
+    $feed setLocation [expr {$parent_x + 2 * [$feed_master getWidth]}] $parent_y
+    $feed setPlacementStatus PLACED
+    puts [format "%s fed through %s over %.1f um from %s (%d added loads)" [$inst getName] \
+      [$feed getName] [expr {$reach / double($dbu)}] [$feeder getName] $added_loads($key)]
+    set feeder $feed_net
+  }
+  foreach term $terms {
+    set pin [$term getBBox]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$buffer_count]
+    set branch [odb::dbNet_create $block clknet_sram_$buffer_count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $feeder
+    [$buffer findITerm Y] connect $branch
+    $term connect $branch
+    $buffer setLocation [expr {[$pin xMin] - 2 * [$buffer_master getWidth]}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s/%s on %s through %s, %.1f um from the leaf buffer" [$inst getName] \
+      [[$term getMTerm] getName] [$feeder getName] [$buffer getName] [expr {$distance / double($dbu)}]]
+    incr buffer_count
+  }
   incr sram_count
-  puts [format "%s on %s through %s, %.1f um from the nearest leaf buffer" [$inst getName] \
-    [$feeder getName] [$buffer getName] [expr {$distance / double($dbu)}]]
 }
+puts "$sram_count SRAMs on $buffer_count clock buffers"
 detailed_placement
 
 # Timing with the tree

@@ -180,11 +180,28 @@ the end of the session after 40 of its 80 windows, so it gave no verdict. Counti
 markers in those 40 windows' reports, V1.M2.EN.2 has 38 where the first ECO's database
 had 13,893 in the first 40 windows of its run; the remaining markers were not located.
 
+Full sign-off on the mended stage, cut short
+--------------------------------------------
+
+``make dec-final THREADS=10`` then rebuilt ``build/flow_dec`` from its ECO stage on with the
+mended stage: the same seven swaps as ``build/flow_dec_eco4``, fill, GDS, reports and
+picture. ``signoff run signoff/bhs_dec.toml --record -j 6 --out build/signoff/bhs_dec`` was
+started on it. Before the machine was shut down, its log had these verdicts:
+
+- pass: lock, size, design, structure, bench, placement, crossings, equiv, coverage,
+  lvs (642 s), grid, ir (1,500 s), constrained, clocks, sdc and rtl;
+- fail: routing, 6 of 7 items passed (2,182 s);
+- not finished: drc, slack, electrical, parasitics, power, mutants and the rest.
+
+The run's report went with the machine, so which routing item failed is not known, and
+``runs/signoff.csv`` was not rewritten, as the run did not end. Every database of this
+build was lost with it.
+
 What was not run
 ----------------
 
-The mended stage has not been through a complete sign-off run, and ``build/flow_dec``
-still holds the first ECO's databases, which ``make`` rebuilds from the ECO stage on.
+The mended stage has not been through a complete sign-off run. The next partition build
+(:doc:`dec_cts_seventh`) starts from synthesis on a new machine.
 The partition's views for the top were written from the first ECO's final database
 (``build/flow_dec/views``), which has the same cells and masters. The top was not built
 on them.

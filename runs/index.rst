@@ -316,3 +316,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (router); sign-off: 21,360 V1.M2.EN.2 and more in 80 of 400 windows
      - sign-off passes slack, clocks, electrical, IR (0.527% and 0.538%)
+   * - :doc:`dec_cts_seventh`
+     - bhs_dec
+     - seventh build from synthesis: a buffer for each SRAM clock pin, feeds with a load cap; through global route only
+     - +5.3
+     - 0
+     - +9.9
+     - 2 (clkbuf_sram_27/A and 28/A, 89.1 ps, feed over 127.4 um)
+     - not routed
+     - change not yet a fix: the load cap sends two feeds over 93 and 127 um

@@ -46,7 +46,12 @@ foreach inst [$block getInsts] {
 }
 puts "[llength [$group getInsts]] cells fenced into the south-east leg"
 
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+# Target density 0.40. At 0.60 the sixth top's logic sat in solid clusters around the SRAMs
+# (4.2% of the leg's free area used in all), and its detailed route began with 22,153
+# violations, three quarters of them end-of-line, shorts and spacing on M2 to M4, with
+# 9,164 left after three passes (78 minutes at 10 threads), while global route saw no
+# overflow on any layer (4.4% of the resources).
+global_placement -density 0.40 -pad_left 1 -pad_right 1
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
