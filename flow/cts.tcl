@@ -70,6 +70,7 @@ set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set feed_limit 30
 set feed_loads 3
+set feed_step 70
 array set added_loads {}
 set sram_count 0
 set buffer_count 0
@@ -132,6 +133,34 @@ foreach inst [lsort -unique [lmap entry $sram_clocks { [lindex $entry 0] getInst
     puts [format "%s fed through %s over %.1f um from %s (%d added loads)" [$inst getName] \
       [$feed getName] [expr {$reach / double($dbu)}] [$feeder getName] $added_loads($key)]
     set feeder $feed_net
+    # A feed wire longer than feed_step gets repeaters along its path, x first: in the
+    # seventh build one feed drove 127.4 um to the two BUFx12 of g_fifo[4], 89.1 ps at their
+    # inputs at SS after global route (limit 80), while 93.0 um read under the limit.
+    set segments [expr {int(ceil($reach / double($feed_step * $dbu)))}]
+    set from_x [expr {$parent_x + 2 * [$feed_master getWidth]}]
+    set path_x [expr {abs($x - $from_x)}]
+    set path [expr {$path_x + abs($y - $parent_y)}]
+    for {set k 1} {$k < $segments} {incr k} {
+      set along [expr {$path * $k / $segments}]
+      if {$along <= $path_x} {
+        set rx [expr {$from_x + ($x > $from_x ? $along : -$along)}]
+        set ry $parent_y
+      } else {
+        set rx $x
+        set rest [expr {$along - $path_x}]
+        set ry [expr {$parent_y + ($y > $parent_y ? $rest : -$rest)}]
+      }
+      set repeater [odb::dbInst_create $block $feed_master clkbuf_sram_feed_${sram_count}_$k]
+      set repeated [odb::dbNet_create $block clknet_sram_feed_${sram_count}_$k]
+      $repeated setSigType CLOCK
+      [$repeater findITerm A] connect $feeder
+      [$repeater findITerm Y] connect $repeated
+      $repeater setLocation [expr {int($rx)}] [expr {int($ry)}]
+      $repeater setPlacementStatus PLACED
+      puts [format "  repeater %s at %.1f um along the feed" [$repeater getName] \
+        [expr {$along / double($dbu)}]]
+      set feeder $repeated
+    }
   }
   foreach term $terms {
     set pin [$term getBBox]

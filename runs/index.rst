@@ -325,3 +325,12 @@ out tap cells. Each record names the commit that it ran on.
      - 2 (clkbuf_sram_27/A and 28/A, 89.1 ps, feed over 127.4 um)
      - not routed
      - change not yet a fix: the load cap sends two feeds over 93 and 127 um
+   * - :doc:`dec_build_eighth`
+     - bhs_dec
+     - eighth build from synthesis: repeaters on SRAM clock feeds over 70 um; global route
+     - +5.3
+     - 0
+     - +6.7
+     - 0
+     - not yet routed
+     - 87,566 cells at global route; 0 slew pins
