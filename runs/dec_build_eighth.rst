@@ -29,7 +29,8 @@ The tree stage put three FIFO SRAMs behind a repeater (``logs/7_cts.log``)::
     g_fifo\[6\].u_sram\/u_macro fed through clkbuf_sram_feed_12 over 80.9 um from clknet_sram_feed_6 (2 added loads)
       repeater clkbuf_sram_feed_12_1 at 39.6 um along the feed
 
-Four FIFO SRAMs now hang on feed nets (``clknet_sram_feed_6`` and ``_8``) rather than on
+Five FIFO SRAMs now hang on feed nets (``g_fifo[1]``, ``[4]`` and ``[6]`` on
+``clknet_sram_feed_6``, ``g_fifo[0]`` and ``[2]`` on ``clknet_sram_feed_8``) rather than on
 tree nets, because the search for the nearest leaf buffer also finds the SRAM buffers
 already added, and their feeds count as feeders. Those SRAMs are clocked one or two
 BUFx12 stages later than the others. Hold and setup repair absorbed that at global route,
