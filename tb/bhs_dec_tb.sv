@@ -796,6 +796,51 @@ module bhs_dec_tb;
     cfg_end();
   endtask
 
+  // Layer 11 run on to `length` circulants through the unused words after the
+  // table, with columns that it does not hold, so that layers 0 to 10 decode as
+  // on the default table. Over 56 the codeword must end at position 55. The
+  // added columns then sit in five layers, which has no defined result, but
+  // layer 11 never closes, so none of them is written back.
+  task automatic send_long_layer(input int length);
+    logic [191:0] saved [256];
+    bit held [128];
+    int start;
+    int last;
+    int column;
+
+    saved = edge_image;
+    start = layer_end(10) + 1;
+    last = layer_end(11);
+    for (int c = 0; c < 128; c++)
+      held[c] = 1'b0;
+    for (int s = start; s <= last; s++)
+      held[slot_field(s)[6:0]] = 1'b1;
+    edge_image[last / 2][96 * (last % 2) + 14] = 1'b0;
+    column = 0;
+    for (int s = last + 1; s < start + length; s++) begin
+      while (held[column])
+        column++;
+      place_circulant(s, column, s == start + length - 1);
+      column++;
+    end
+    for (int word = last / 2; word <= (start + length - 1) / 2; word++)
+      write_edge_word(word);
+    cfg_end();
+
+    codeword_serial++;
+    for (int i = 0; i < 11; i++)
+      expect_word(expect_image[expect_first[0] + i], '1);
+    expect_word(table_error_word(tag_image[0]), '1);
+    send_codeword(0, -1);
+    drain(20000);
+    check_final($sformatf("layer 11 of %0d circulants", length), 2, 1);
+
+    edge_image = saved;
+    for (int word = last / 2; word <= (start + length - 1) / 2; word++)
+      write_edge_word(word);
+    cfg_end();
+  endtask
+
   task automatic test_illegal();
     int slot;
 
@@ -834,6 +879,9 @@ module bhs_dec_tb;
     // A column twice early in layer 5 and at the end of layer 11
     send_duplicate(5, 0, 2);
     send_duplicate(11, 0, layer_end(11) - layer_end(10) - 1);
+
+    // One circulant over the longest legal layer
+    send_long_layer(57);
 
     // Eleven layers of 42, then a twelfth that runs past word 255 without its
     // last-in-layer flag. Only the table error itself is predicted exactly.
