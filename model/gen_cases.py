@@ -394,6 +394,7 @@ def bubble_case(table):
 
 THIN_COLUMN = 49
 PARTIAL_LAYERS = 8
+EARLY_LAYERS = 4
 
 
 def reduced_table(table):
@@ -416,14 +417,38 @@ def reduced_table(table):
     return table
 
 
+def partial_codewords(case, table, failing, seed):
+    """Adds four codewords that fail every check of the failing layers and satisfy the rest.
+
+    Each is a codeword of the other layers alone, read without noise. Returns
+    the seed after the last one tried.
+    """
+    others = [layer for layer in range(code.LAYERS) if layer not in failing]
+    partial_encoder = encoder.Encoder([table[layer] for layer in others])
+    first = seed
+    wanted = len(case.llrs) + 4
+    while len(case.llrs) < wanted:
+        word = partial_encoder.random_codewords(np.random.default_rng(seed), 1)[0]
+        llr = channel.llr_from_samples(channel.soft_samples(word, 0.0, seed + 1, 0.6))
+        unsatisfied = code.syndrome(table, llr < 0).any(axis=1)
+        seed += 2
+        if unsatisfied[failing].all() and not unsatisfied[others].any():
+            case.add(llr, 0x0D00 + len(case.llrs))
+        if seed > first + 20000:
+            raise RuntimeError(f"{case.name}: no codeword failing in layers {failing[0]} to {failing[-1]} alone")
+    return seed
+
+
 def reduced_case(table):
-    """Codewords of the reduced table: four that satisfy only layers 0 to 7, then four noisy ones.
+    """Codewords of the reduced table, in three groups of four.
 
     The hard decisions of the first four are codewords of layers 0 to 7 that
     fail every check layer from 8 to 11. Those layers sit only in the third and
     fourth load-order slots of their columns, so only those slots make the
-    load-time syndrome non-zero. Streamed back to back, the four go to
-    decoders 0 to 3.
+    load-time syndrome non-zero. Four noisy codewords follow. The last four are
+    codewords of layers 4 to 11 that fail every check layer from 0 to 3, which
+    sit only in the first and second slots. Streamed back to back, each group
+    goes to decoders 0 to 3.
     """
     places = {}
     for layer, circulants in enumerate(table):
@@ -431,20 +456,12 @@ def reduced_case(table):
             places.setdefault(column, []).append(layer)
     assert all(layers.index(layer) >= 2 for layers in places.values()
                for layer in layers if layer >= PARTIAL_LAYERS)
+    assert all(layers.index(layer) < 2 for layers in places.values()
+               for layer in layers if layer < EARLY_LAYERS)
 
     case = DecoderCase("code_reduced", table)
     reduced_encoder = encoder.Encoder(table)
-    partial_encoder = encoder.Encoder(table[:PARTIAL_LAYERS])
-    seed = 21000
-    while len(case.llrs) < 4:
-        word = partial_encoder.random_codewords(np.random.default_rng(seed), 1)[0]
-        llr = channel.llr_from_samples(channel.soft_samples(word, 0.0, seed + 1, 0.6))
-        failing = code.syndrome(table, llr < 0).any(axis=1)
-        seed += 2
-        if not failing[:PARTIAL_LAYERS].any() and failing[PARTIAL_LAYERS:].all():
-            case.add(llr, 0x0D00 + len(case.llrs))
-        if seed > 21000 + 20000:
-            raise RuntimeError("code_reduced: no codeword failing in layers 8 to 11 alone")
+    seed = partial_codewords(case, table, list(range(PARTIAL_LAYERS, code.LAYERS)), 21000)
 
     rates = {2: 0.007, 3: 0.012, 4: 0.015, 5: 0.02}
     for status, iterations in [(0, 3), (0, 2), (1, 4), (0, 4)]:
@@ -458,6 +475,8 @@ def reduced_case(table):
             if seed > 21000 + 20000:
                 raise RuntimeError(f"code_reduced: no codeword with status {status} at {iterations}")
         case.add(llr, 0x0D00 + len(case.llrs))
+
+    partial_codewords(case, table, list(range(EARLY_LAYERS)), 23000)
     return case
 
 

@@ -2858,8 +2858,8 @@ module bhs_top_tb;
     int count;
 
     load_case("code_reduced", DEFAULT_LLR, first, count);
-    if (count != 8)
-      $fatal(1, "code_reduced: expected eight codewords, one a read offset");
+    if (count != 12)
+      $fatal(1, "code_reduced: expected twelve codewords");
     for (int i = 0; i < 2048; i++)
       reduced_writes[i] = '1;
     $readmemh("tests/cases/code_reduced/axil.hex", reduced_writes);
@@ -2878,6 +2878,17 @@ module bhs_top_tb;
     wait_codewords(8);
     wait_reports(2);
     check_wordline(80);
+    check_reports();
+    check_ranking();
+
+    // codewords 8 to 11, failing in layers 0 to 3 alone, go to decoders 0 to 3,
+    // and the noisy four again complete wordline 81
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(o < 4 ? first + 8 + o : first + o, 81, o, 0);
+    wait_codewords(16);
+    wait_reports(4);
+    check_wordline(81);
     check_reports();
     check_ranking();
     rewrite_table(1'b0);

@@ -327,7 +327,7 @@ def test_table_error_report(table):
 
 
 @pytest.mark.parametrize("name", sorted(p.name for p in CASES.glob("dec_*"))
-                         + ["code_illegal", "code_slow", "code_bubble"])
+                         + ["code_illegal", "code_slow", "code_bubble", "code_reduced"])
 def test_committed_decoder_vectors_replay(table, name):
     folder = CASES / name
     if name.startswith("code_"):
