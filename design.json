@@ -73,7 +73,7 @@
       "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy",
       "+test=backpressure,slices",
-      "+test=collide",
+      "+test=collide,longlayer",
       "+test=extreme",
       "+test=rank,strobes",
       "+test=blockswitch"

@@ -59,7 +59,9 @@ shows the result. "Planned" means the run does not exist yet.
        that would hang ends the codeword with a table-error report. Cycle figures
        hold only for tables that keep the ordering rule.
      - ``bhs_dec`` bench run test=illegal (table-error report, no hang, then the
-       default table again), ``bhs_dec`` bench run test=slowtable (stall measured
+       default table again; a layer of 57 circulants among the breaches), ``bhs_top``
+       bench run test=collide,longlayer (that layer ends a codeword on every decoder
+       with a table error), ``bhs_dec`` bench run test=slowtable (stall measured
        against the model's figure), model tests test_legality_rejects_each_kind and
        test_slow_table_stalls_as_committed
    * - R4
@@ -160,8 +162,8 @@ shows the result. "Planned" means the run does not exist yet.
      - The collector serves one read-modify-write of a memory at a time, and the
        interface document gives the outcome wherever reports, the fitter and
        AXI4-Lite meet.
-     - ``bhs_top`` bench run test=collide (two offsets of one wordline finishing
-       together)
+     - ``bhs_top`` bench run test=collide,longlayer (two offsets of one wordline
+       finishing together)
    * - R13
      - A per-pass trajectory needs 480 bits against a 64-bit word.
      - moderate

@@ -1229,6 +1229,7 @@ module bhs_top_tb;
         "framing": fork run_framing(); join
         "strobes": fork run_strobes(); join
         "reduced": fork run_reduced(); join
+        "longlayer": fork run_longlayer(); join
         "slices": fork run_slices(); join
         default: begin
           $display("BENCH FAIL: unknown test %s", tests[i]);
@@ -2892,6 +2893,118 @@ module bhs_top_tb;
     check_reports();
     check_ranking();
     rewrite_table(1'b0);
+  endtask
+
+  // Layer 11 run on past 56 circulants
+  // The default table's layer 11 loses its last-in-layer flag at its last
+  // circulant and goes on into the unused words after the table, with columns
+  // that it does not hold, so that the flag comes back only at position 56.
+  // Each decoder must end the codeword at position 55 with a table error:
+  // status 2 at iteration 1, both counts 0 and no layer-11 pass report. The
+  // added columns then sit in five layers, which has no defined result, but
+  // layer 11 never closes, so none of them is written back.
+  localparam int LONG_LAYER = 57;
+
+  // Codeword p's samples, expected to end in a table error
+  function automatic int table_error_entry(input int p);
+    int q;
+    q = pool_size;
+    pool_size = pool_size + 1;
+    pool_name[q] = {pool_name[p], " on a table error"};
+    pool_mapped[q] = pool_mapped[p];
+    /*verilator unroll_disable*/
+    for (int b = 0; b < BEATS; b++)
+      pool_beat[q * BEATS + b] = pool_beat[p * BEATS + b];
+    pool_status[q] = 2;
+    pool_iterations[q] = 1;
+    pool_corrected[q] = 0;
+    for (int i = 0; i < 8; i++)
+      pool_end_unsat[q][i] = -1;
+    return q;
+  endfunction
+
+  task automatic write_edge_word(input int word, input logic [191:0] value);
+    for (int j = 0; j < 6; j++)
+      reg_write(EDGE_ADDR + 16'(32 * word + 4 * j), value[32 * j +: 32]);
+  endtask
+
+  task automatic run_longlayer();
+    logic [31:0] slices [logic [15:0]];
+    logic [191:0] image [256];
+    logic [191:0] saved [256];
+    bit held [128];
+    int layer;
+    int start;
+    int last;
+    int column;
+    int p;
+    logic [15:0] address;
+
+    // Default edge words, layer 11 and its columns
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2048 && table_writes[i] != '1; i++)
+      slices[table_writes[i][47:32]] = table_writes[i][31:0];
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 256; w++)
+      for (int j = 0; j < 6; j++) begin
+        address = EDGE_ADDR + 16'(32 * w + 4 * j);
+        image[w][32 * j +: 32] = slices.exists(address) ? slices[address] : '0;
+      end
+    saved = image;
+    layer = 0;
+    start = 0;
+    last = -1;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 512 && last < 0; s++)
+      if (image[s / 2][96 * (s % 2) + 14]) begin
+        if (layer == 11)
+          last = s;
+        layer = layer + 1;
+        if (layer < 12)
+          start = s + 1;
+      end
+    if (last < 0 || start + LONG_LAYER > 512)
+      $fatal(1, "the default table has no layer 11 to run on");
+    for (int c = 0; c < 128; c++)
+      held[c] = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = start; s <= last; s++)
+      held[image[s / 2][96 * (s % 2) +: 7]] = 1'b1;
+
+    // Run on to LONG_LAYER circulants
+    image[last / 2][96 * (last % 2) + 14] = 1'b0;
+    column = 0;
+    /*verilator unroll_disable*/
+    for (int s = last + 1; s < start + LONG_LAYER; s++) begin
+      while (held[column])
+        column = column + 1;
+      image[s / 2][96 * (s % 2) +: 96] = {80'd0, 1'b0, s == start + LONG_LAYER - 1, 7'd0, 7'(column)};
+      column = column + 1;
+    end
+
+    reg_write(MAX_ITER_ADDR, 32'd4);
+    configure(1, 1, 16'h0E0E, 32'h00010000);
+    clear_statistics();
+    /*verilator unroll_disable*/
+    for (int w = last / 2; w <= (start + LONG_LAYER - 1) / 2; w++)
+      write_edge_word(w, image[w]);
+    $display("layer 11 of %0d circulants, from slot %0d to slot %0d", LONG_LAYER, start, start + LONG_LAYER - 1);
+
+    // A whole wordline, whose first four codewords go to decoders 0 to 3
+    p = table_error_entry(p_iter2);
+    stream(1'b1);
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(p, 90, o, 0);
+    wait_codewords(8);
+    wait_reports(2);
+    check_wordline(90);
+    check_reports();
+    check_ranking();
+
+    /*verilator unroll_disable*/
+    for (int w = last / 2; w <= (start + LONG_LAYER - 1) / 2; w++)
+      write_edge_word(w, saved[w]);
   endtask
 
 endmodule
