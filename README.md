@@ -79,9 +79,9 @@ Sign-off's figures of each full run are kept in `runs/signoff.csv`, which `signo
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
-| bench runs | all pass | 15 of 15 items at each level | `signoff --only design,bench,coverage,mutants`: `bhs_dec` at commit 6de522f, `bhs_top` at commit a253177 |
-| line and branch coverage | 90% | 99.1% and 98.0% (`bhs_dec`), 98.5% and 97.5% (`bhs_top`) | same runs |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 27 of 30 and 18 of 20 (`bhs_top`) | same runs |
+| bench runs | all pass | 15 of 15 items at each level | `signoff --only design,bench,coverage,mutants` at commit 3f5be40 on both levels |
+| line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.2% (`bhs_top`) | same runs |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 28 of 30 and 19 of 20 (`bhs_top`) | same runs |
 | partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (about 66,000 synthesized), 86,064 at global route in the fifth build | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
 | setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF (sixth build; the flow's reports of the final database: setup +0.2 ps at SS, hold +3.6 ps at FF) | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst) |
@@ -104,25 +104,60 @@ releases the control reset before the divider runs (`checks/bench_negative.py
 control_release`), so CI leaves that break out. The four-state reset check does fail on
 that copy, and `make sim-checks-negative` runs it.
 
-Mutants that survive stand here until a better test catches them. In the top's draw on
-the RTL of review row R26 (28 of 30 caught, 18 of 20 on control) four survive, all inside
-the partition instances: an inverted `sweep_iteration` in the syndrome unit, which
-toggles every cycle and is right again at the only row that reports, `corrected_next[6]`
-in the read unit, `position == 55` and `fetch_want` in the sequencer. None has a new test
-yet. In the partition's own draw of its sixth sign-off run the survivors include the
-minima's `spare_fetch_word` reset condition, an SRAM model's write data bit, a clock
-gate's scan enable and the `r4_position == 0` condition of the minima update, also
-without new tests yet. The bench test `reduced` catches a load-order mutant of `u_dec1`
-only on its drawn reading (slots 2 and 3); the other reading (slots 0 and 1) is no longer
-caught by any top test.
+Mutants that survive stand here until a better test catches them, or with the reason
+that none can. On commit 3f5be40 the partition's draw catches 26 of 30 and 19 of 20 on
+control, and the top's 28 of 30 and 19 of 20. Two survivors of the earlier runs now
+have tests. A layer of 57 circulants must end each decoder's codeword in a table error
+(partition run test=illegal, top run test=collide,longlayer), which catches
+`position == 55` stuck at 0 in the sequencer of `u_dec0`. The top's test=reduced now
+also streams codewords that fail only in layers 0 to 3, which sit in the first two
+load-order slots of every column, so a wrong reading of the valid bit of slots 0 and 1
+fails run test=rstctl,reduced as the reading of slots 2 and 3 did. These steps add about
+1 us of simulated time to the partition's test=illegal and 13 us to the top's runs
+(test=collide,longlayer from 39 to 45 us, test=rstctl,reduced from 66 to 73 us), about
+0.7 s a pass of the top bench.
+
+Each of the eight survivors left changes nothing at the ports under a legal input.
+Sign-off does not prove it, since its analysis does not finish on designs this large:
+
+- Top, `u_dec0`: bit 2 of `sweep_iteration` in the syndrome unit inverted at its
+  multiplexer. The register then toggles every cycle from the sweep's start and is right
+  again twelve cycles on, at row 11, the only row whose iteration goes into a report.
+- Top, `u_dec1`: `corrected_next[6]` stuck at 0 into `corrected_odd`. It changes only
+  the corrected-bit count of odd layers' pass reports, which the collector drops. The
+  partition's bench compares every pass report and fails on a copy of the RTL with
+  this change.
+- Top, `u_dec1`: `fetch_want` stuck at 1 in `write_now`. An edge word's rewrite then
+  waits a cycle when no fetch wants the port. It still lands long before the word is
+  read again, and the fetch it delays starts while at least five circulants are queued
+  or on their way, so no issue waits. A rewrite put off into a stop's flush is lost,
+  but it holds only prior signs, which the next codeword's iteration 1 ignores and
+  rewrites. A copy of the RTL with this change passes all twelve partition bench runs
+  with the same iteration cycles.
+- Partition: the minima's `spare_fetch_word` without its reset. The spare queue
+  restarts in the second cycle after reset and sets it to 0, and no fetch uses it
+  before then.
+- Partition: bit 16 of the edge table's low macro output cleared while the macro is
+  idle. The sequencer takes read data only in the cycle after the read.
+- Partition: the edge table's high macro writing in every cycle. It holds only the
+  prior signs of rows 16 to 79 of a word's second circulant. A stray write lands only
+  on the word last read or rewritten, each word that a codeword reads is rewritten
+  before the codeword reads it again, and iteration 1 ignores the signs.
+- Partition: scan enable inverted at the clock gate of syndrome row 8, which holds the
+  gate open. The row's next value equals its present one whenever the gate's enable is
+  low.
+- Partition: `r4_position == 0` stuck at 0 for the second minimum of lane 5. At
+  position 0 the first minimum still starts at 31 and moves into the second, because a
+  prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
+  extrinsics within 5), so the stale value is never used.
 
 What is open: the partition's routing and DRC checks and a complete sign-off run on the
 mended ECO stage; the top's build on the R26 RTL, the clock trunks and
 the partition's final views, its detailed route and every sign-off item after it, which
 the third build's record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the
 top's clock trunk share; the flat-timing hold miss into the partitions' input registers,
-which the partition's views do not show; the surviving mutants; and a `make signoff` run
-from a clean checkout. Figures in this file come from the runs named
+which the partition's views do not show; proofs for the eight surviving mutants; and a
+`make signoff` run from a clean checkout. Figures in this file come from the runs named
 in the table; the layout pictures are those runs' own.
 
 ## Layout of the repository
