@@ -117,8 +117,9 @@ fails run test=rstctl,reduced as the reading of slots 2 and 3 did. These steps a
 (test=collide,longlayer from 39 to 45 us, test=rstctl,reduced from 66 to 73 us), about
 0.7 s a pass of the top bench.
 
-Each of the eight survivors left changes nothing at the ports under a legal input.
-Sign-off does not prove it, since its analysis does not finish on designs this large:
+By our reading of the RTL, each of the eight survivors left changes nothing at the ports
+under a legal input. That is reasoning and not a proof: sign-off's own analysis of a
+survivor stops with "the design is too large", and no formal check of ours was run:
 
 - Top, `u_dec0`: bit 2 of `sweep_iteration` in the syndrome unit inverted at its
   multiplexer. The register then toggles every cycle from the sweep's start and is right
