@@ -35,8 +35,11 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       set leaf 0
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
-        if {[regexp {^(BUF|ICG|HB)} [[[$term getInst] getMaster] getName]]} continue
-        set leaf 1
+        if {[regexp {^(BUF|ICG|HB)} [[[$term getInst] getMaster] getName]]} {
+          if {!$split} continue
+        } else {
+          set leaf 1
+        }
         set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
         if {$pin eq ""} continue
         set slew [get_property $pin slew_max]
@@ -44,14 +47,21 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
+      set upper 0
       if {!$leaf} {
-        # Gates, and buffers that a gate drives, are sized whatever their level
+        # Gates, and buffers that a gate drives, are sized whatever their level. With split
+        # set, a higher level that misses the limit is split and never sized: on the eighth
+        # partition build clknet_4_13__leaf_clk_regs, a BUFx16f driving twelve leaf BUFx8
+        # over 48 by 30 um, read 50.5 ps at one of them at SS routed.
         if {![regexp {^(BUF|ICG)} $master]} continue
         if {![string match ICG* $master]} {
           set above [[$inst findITerm A] getNet]
           if {$above eq "NULL"} continue
           set feed [$above getFirstOutput]
-          if {$feed eq "NULL" || ![string match ICG* [[[$feed getInst] getMaster] getName]]} continue
+          if {$feed eq "NULL" || ![string match ICG* [[[$feed getInst] getMaster] getName]]} {
+            if {!$split} continue
+            set upper 1
+          }
         }
         set worst 0.0
         foreach term [$net getITerms] {
@@ -60,6 +70,14 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
           if {$pin eq ""} continue
           set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
+      }
+      # A higher level aims 4 ps lower: the router's estimate read the sixth build's SRAM
+      # feeds about a fifth under their extracted slew.
+      if {$upper && $worst > $limit - 4} {
+        puts [format "%s: %.1f ps at its loads, a higher level" [$net getName] $worst]
+        split_clock_net $net
+        incr changed
+        continue
       }
       if {$worst <= $limit} continue
       set sizes [expr {[string match ICG* $master] ? {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} : $buffer_sizes}]

@@ -71,7 +71,11 @@ proc partition_feeds {master step} {
   puts [format "feeds: margins at y %.2f and %.2f um, channels at x %.2f and y %.2f um" \
     [expr {$south / 1000.0}] [expr {$north / 1000.0}] [expr {$channel_x / 1000.0}] [expr {$channel_y / 1000.0}]]
 
+  # Reset chains run on SLVT: on the ninth top at global route the 13 regular-Vt stages to
+  # u_dec0/rst_n took 887 ps at SS and missed setup by 90.1 ps. Scan controls are static in
+  # each mode and stay on regular Vt.
   set buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set reset_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   set made {}
   set old {}
   foreach {name box} $boxes {
@@ -109,7 +113,8 @@ proc partition_feeds {master step} {
         set margin [expr {$py < $channel_y ? $south : $north}]
         set points [list [list $sx $sy] [list $channel_x $south] [list $channel_x $margin] [list $px $margin] [list $px $py]]
       }
-      lappend made {*}[lay_chain $net $term $points $step $buffer feed_[string map {/ _} $name]_$pin]
+      set master [expr {$pin eq "rst_n" ? $reset_buffer : $buffer}]
+      lappend made {*}[lay_chain $net $term $points $step $master feed_[string map {/ _} $name]_$pin]
     }
   }
   foreach name [lsort -unique $old] {

@@ -53,27 +53,41 @@ if {$pass eq "electrical"} {
   # clknet_1_1__leaf_clk_regs, a BUFx16f driving eleven leaf buffers over 60 by 70 um, read
   # 95 ps at their inputs against 50 ps on clock pins. A trunk driver grows to a BUFx16f,
   # and one already that size has its loads split in two.
+  # Three rounds, each on the new cells' global routes: on the ninth top one round took
+  # clknet_1_0_0_clktrunk_logic_net_8_regs from a BUFx12f to a BUFx16f and stopped there,
+  # with 13 leaf buffers over 60 by 95 um at up to 157.7 ps at SS in the stage's report.
   source flow/clock_ports.tcl
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour]} continue
-    set worst 0.0
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
-      if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  for {set round 1} {$round <= 3} {incr round} {
+    if {$round > 1} { global_route -start_incremental }
+    set changed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set master [[[$driver getInst] getMaster] getName]
+      if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour]} continue
+      set worst 0.0
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+      }
+      if {$worst <= 45} continue
+      puts [format "round %d, %s: %.1f ps at its loads, %s" $round [$net getName] $worst $master]
+      if {[string match BUFx16f* $master]} {
+        split_clock_net $net
+      } else {
+        replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */BUFx16f_ASAP7_75t_$flavour] 0]
+      }
+      incr changed
     }
-    if {$worst <= 45} continue
-    puts [format "%s: %.1f ps at its loads, %s" [$net getName] $worst $master]
-    if {[string match BUFx16f* $master]} {
-      split_clock_net $net
-    } else {
-      replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */BUFx16f_ASAP7_75t_$flavour] 0]
-    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+    if {!$changed} break
   }
+  global_route -start_incremental
 } else {
   unset_dont_use [get_lib_cells */HB*]
   repair_timing -hold -hold_margin 10 -max_buffer_percent [expr {$pass eq "cross" ? 2 : 5}]
