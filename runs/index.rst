@@ -334,3 +334,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not yet routed
      - 87,566 cells at global route; 0 slew pins
+   * - :doc:`top_groute_ninth`
+     - bhs_top
+     - ninth build (R26 RTL, density 0.40, clock trunks) on the partition's global-route views; global route
+     - -90.1
+     - -190.6
+     - +10.0
+     - 0
+     - not routed
+     - 29,893 cells; 32 slew pins over 80 ps
