@@ -35,21 +35,18 @@ design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 
 lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
 codeword interval of 569 cycles.
 
-The frozen partition RTL has been built to GDS on the current flow and through a complete
-`signoff run` (sixth build, [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst)).
-Setup, hold, data and clock transitions now pass sign-off, as do the IR drop, power, grid,
-placement and the function checks: the global-route stage repairs hold at FF and slew a
-second time and sizes or splits clock drivers on the router's parasitics, and the ECO
-stage on the routed database swaps thresholds for setup and for slew, which changes no
-wire. Four checks fail, routing, DRC, LVS and parasitics, all through the ECO stage as it
-stood: it extracted parasitics in the session whose database it wrote, which drops the
-router's patches (19,855 M2 minimum-area misses and 21,360 V1-to-M2 enclosure markers),
-and its `repair_timing` session lost wires on the nets of the one cell it swapped (five
-nets open). The stage now extracts in a session of its own and applies its swaps to a
-fresh copy of the routed database. On that copy sign-off's LVS and parasitics checks pass,
-with no open net and every wire in the GDS; its routing and DRC checks have not been run yet. The fifth build
-([runs/dec_route_fifth.rst](runs/dec_route_fifth.rst)) passed DRC and LVS and missed
-timing and transitions.
+The partition is signed off. Its eighth build, the frozen RTL on the flow of commit
+3d7f4d2, gave SIGNOFF PASS in a full `signoff run --record` on its routed database, with
+28 checks passed ([runs/dec_build_eighth.rst](runs/dec_build_eighth.rst)): setup +3.3 ps
+at SS, hold +2.6 ps at FF, static drop 0.60% on VDD and 0.48% on VSS, worst data slew
+79.8 ps, worst register clock pin 37.0 ps at TT, port skew 35.2 ps, DRC and LVS clean.
+The ECO stage that lost the router's patches in the sixth build now extracts in a
+session of its own and applies its threshold swaps to a fresh copy of the routed
+database. One of our own checks still misses on it: a leaf clock buffer's input reads
+50.5 ps at SS against 50 ps (`checks/clock_transition.py`, one of 15,683 clock pins).
+The global-route stage now splits such higher clock levels, which changes the flow
+after that commit, and a rebuild on it is in `signoff/pending` until it has been run
+through sign-off.
 
 The top is not yet routed on the current RTL. Its sixth build went through global route
 on the fifth partition's global-route views
@@ -82,20 +79,20 @@ Sign-off's figures of each full run are kept in `runs/signoff.csv`, which `signo
 | bench runs | all pass | 15 of 15 items at each level | `signoff --only design,bench,coverage,mutants` at commit 3f5be40 on both levels |
 | line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.2% (`bhs_top`) | same runs |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 28 of 30 and 19 of 20 (`bhs_top`) | same runs |
-| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (about 66,000 synthesized), 86,064 at global route in the fifth build | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst) |
+| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (about 66,000 synthesized), 87,566 at global route in the eighth build | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst) |
 | top cells | about 15,000 (ceiling 30,000) | 22,300 placed with scan, 26,866 routed | [runs/top_route_third.rst](runs/top_route_third.rst) |
-| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF (sixth build; the flow's reports of the final database: setup +0.2 ps at SS, hold +3.6 ps at FF) | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst) |
+| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +3.3 ps at SS, hold +2.6 ps at FF (eighth build) | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst) |
 | setup and hold, routed top | 0 | sign-off's slack check: setup -3.9 ps at SS, hold -128.8 ps at FF (func), -388.0 ps at SS (shift); flat timing of both levels (`checks/flat_timing.py` as of commit 1a87ae3): setup -9.0 ps (the partition's own miss), hold -128.8 ps, and -114.5 ps into `u_dec3`'s LLR input registers, which the partition's fast view does not show | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
-| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage of the frozen RTL, commit 6de522f); 53.4% routed in the second build, reported beside it | `checks/utilization.py` on the fourth build's scan stage |
+| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage of the frozen RTL, commit 6de522f); 53.7% routed in the eighth build, reported beside it | `checks/utilization.py` on the fourth build's scan stage |
 | channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
 | scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 232 | `checks/scan_chains.py` |
-| SLVT share | at most 25% of instances | 16.0% (`bhs_dec` routed), 12.8% (`bhs_top` routed) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition routed (sixth build): sign-off's electrical and clock checks pass; top at global route (sixth build): 19 data pins over 80 ps at SS, worst 293.2 ps at the scan mux on a case-constant net, and the top's clock pins not yet measured routed; top routed (third build): 215 over 80 ps, 42 clock pins over 50 ps | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_groute_sixth.rst](runs/top_groute_sixth.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
-| global-route overflow | none, none in the central channel | partition 0 (fifth build); top 0 on every layer (fifth build, global route) | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_groute_fifth.rst](runs/top_groute_fifth.rst) |
-| routing, DRC, LVS, grid | clean | partition (sixth build, after the first ECO): grid and placement pass; routing, DRC and LVS fail on the router's patches lost in the ECO stage's extraction (19,855 M2 minimum-area misses, 21,360 V1.M2.EN.2 markers in 80 of 400 windows), 5 nets open by the ECO's swap session and 13 M2 stubs of 3 nm missing from the GDS; the fifth build, signed off before any ECO, passed them, and on the mended ECO stage's database LVS passes (routing and DRC not yet run); top (third build): LVS fails on wells, DRC on M7.W.2 | [runs/dec_route_sixth.rst](runs/dec_route_sixth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
-| static IR drop | at most 1% a rail at each level | partition (fifth build) 0.53% (VDD) and 0.54% (VSS), in sign-off's run; top: 38.8% and 35.2% in sign-off's run of the third build, with each partition's current entering at one point, and 0.511% and 0.614% by `checks/top_ir.py` on grid-only databases of the new grid with bumps every 25 um | [runs/dec_route_fifth.rst](runs/dec_route_fifth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
-| port skew | at most 5% of the period | top: 60.7 ps at `rpt_credit[0]_reg` against 55.6 ps at SS (3 of 354 port registers) in the third build's sign-off; fifth top at global route +36.3 ps at worst, none over (our session, sign-off's rule) | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_clock_ports_fifth.rst](runs/top_clock_ports_fifth.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.5% on M5 and M6 (`bhs_dec`), 81.2% on M6 and M7 (`bhs_top`) | `checks/clock_trunk.py` |
+| SLVT share | at most 25% of instances | 14.6% (`bhs_dec`, eighth build), 12.8% (`bhs_top`, third build) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition routed (eighth build): sign-off's electrical and clock checks pass (data 79.8 ps, register clock pins 37.0 ps at TT), and `checks/clock_transition.py` finds one leaf buffer input at 50.5 ps at SS; top at global route (sixth build): 19 data pins over 80 ps at SS, worst 293.2 ps at the scan mux on a case-constant net, and the top's clock pins not yet measured routed; top routed (third build): 215 over 80 ps, 42 clock pins over 50 ps | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst), [runs/top_groute_sixth.rst](runs/top_groute_sixth.rst), [runs/top_route_third.rst](runs/top_route_third.rst) |
+| global-route overflow | none, none in the central channel | partition 0 (eighth build); top 0 on every layer (ninth build, global route) | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst), [runs/top_groute_ninth.rst](runs/top_groute_ninth.rst) |
+| routing, DRC, LVS, grid | clean | partition (eighth build): sign-off passes routing, DRC (no marker outside the 15 rules that stock blocks break), LVS and grid; top (third build): LVS fails on wells, DRC on M7.W.2 | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| static IR drop | at most 1% a rail at each level | partition (eighth build) 0.60% (VDD) and 0.48% (VSS), in sign-off's run; top: 38.8% and 35.2% in sign-off's run of the third build, with each partition's current entering at one point, and 0.511% and 0.614% by `checks/top_ir.py` on grid-only databases of the new grid with bumps every 25 um | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
+| port skew | at most 5% of the period | partition (eighth build): 35.2 ps at SS against 55.6 ps, in sign-off's run; top: 60.7 ps at `rpt_credit[0]_reg` against 55.6 ps at SS (3 of 354 port registers) in the third build's sign-off; fifth top at global route +36.3 ps at worst, none over (our session, sign-off's rule) | [runs/top_signoff_third.rst](runs/top_signoff_third.rst), [runs/top_clock_ports_fifth.rst](runs/top_clock_ports_fifth.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.1% on M5 and M6 (`bhs_dec`, eighth build), 81.2% on M6 and M7 (`bhs_top`, third build) | `checks/clock_trunk.py` |
 | scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance) | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures. One own negative run is a
