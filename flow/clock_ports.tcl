@@ -75,8 +75,7 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       # feeds about a fifth under their extracted slew.
       if {$upper && $worst > $limit - 4} {
         puts [format "%s: %.1f ps at its loads, a higher level" [$net getName] $worst]
-        split_clock_net $net
-        incr changed
+        incr changed [split_clock_net $net]
         continue
       }
       if {$worst <= $limit} continue
@@ -85,8 +84,7 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       set at [lsearch -exact $sizes $size]
       if {$split && $at == [llength $sizes] - 1 && ![string match ICG* $master]} {
         puts [format "%s: %.1f ps at its loads, %s is as large as allowed" [$net getName] $worst $master]
-        split_clock_net $net
-        incr changed
+        incr changed [split_clock_net $net]
         continue
       }
       if {$at < 0 || $at == [llength $sizes] - 1} {
@@ -127,7 +125,12 @@ proc split_clock_net {net} {
     lassign [[$term getInst] getLocation] x y
     lappend loads [list $term $x $y]
   }
-  if {[llength $loads] < 2} return
+  # Two loads or fewer gain nothing: each new buffer would stand on its load, at the end of
+  # the same wire
+  if {[llength $loads] < 3} {
+    puts [format "%s: %d loads, not split" [$net getName] [llength $loads]]
+    return 0
+  }
   set xs [lmap load $loads { lindex $load 1 }]
   set ys [lmap load $loads { lindex $load 2 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
@@ -136,7 +139,12 @@ proc split_clock_net {net} {
   set half [expr {[llength $loads] / 2}]
   set index 0
   foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    # A net split before keeps its driver, so the names count on past that split's
     set name [format "%s_split_%d" [$driver getName] $index]
+    while {[$block findInst $name] ne "NULL"} {
+      incr index 2
+      set name [format "%s_split_%d" [$driver getName] $index]
+    }
     set buffer [odb::dbInst_create $block $master $name]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
@@ -155,6 +163,7 @@ proc split_clock_net {net} {
     incr index
   }
   puts [format "%s: loads split between two %s" [$net getName] [$master getName]]
+  return 1
 }
 
 # Mean clock arrival (ps) over the registers of one clock, by OpenSTA's clock of each

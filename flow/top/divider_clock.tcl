@@ -79,8 +79,30 @@ $pin connect $best
 remove_unloaded_buffers $home
 puts [format "%s stays on %s: ctl_clk %.1f ps after clk, %.1f ps at its clock pin" $divider [$best getName] $best_gap $best_slew]
 
+# Scan-mode pins of the clock mux
+# The tree stage moves the mux, and scan_mode is a case constant in both modes, so no repair
+# sees its nets. On the tenth top the mux stood 58 um from its inverter, 366.7 ps at B2, and
+# 140.9 ps at A2 from the scan_mode input buffer at the die edge. A2 gets a chain from that
+# buffer, and the inverter goes beside the mux on the chain's last net.
+source flow/top/feeds.tcl
+set mux [$block findInst {u_clk\/u_scan_mux}]
+set inverter [$block findInst {u_clk\/u_mode_inv}]
+set mode_pin [$mux findITerm A2]
+set mode_net [$mode_pin getNet]
+lassign [[$mode_net getFirstOutput] getAvgXY] ok sx sy
+lassign [$mode_pin getAvgXY] ok mx my
+lay_chain $mode_net $mode_pin [list [list $sx $sy] [list $mx $sy] [list $mx $my]] [expr {50 * $dbu}] \
+  [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] feed_scan_mux
+[$inverter findITerm A] disconnect
+[$inverter findITerm A] connect [$mode_pin getNet]
+$inverter setLocation {*}[$mux getLocation]
+global_connect
+detailed_placement
+
 estimate_parasitics -placement
 report_slack "after the divider's clock"
+puts [format "scan mux: %.1f ps at A2, %.1f ps at B2" [get_property [get_pins u_clk/u_scan_mux/A2] slew_max] \
+  [get_property [get_pins u_clk/u_scan_mux/B2] slew_max]]
 
 check_placement -verbose
 global_connect
