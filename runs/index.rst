@@ -343,3 +343,21 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not routed
      - 29,893 cells; 32 slew pins over 80 ps
+   * - :doc:`top_groute_ninth`
+     - bhs_top
+     - tenth build on the signed-off partition's final views, SLVT reset chains, three-round trunk pass; global route
+     - -34.0
+     - -123.2
+     - +10.0
+     - 0
+     - not routed
+     - 29,945 cells; 7 slew pins over 80 ps
+   * - :doc:`handoff_dec_eighth`
+     - bhs_dec
+     - hand-off views of the signed-off eighth build (make handoff-dec)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 files with manifest; trunk 93.1% on M5 and M6

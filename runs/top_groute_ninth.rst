@@ -1,5 +1,5 @@
-bhs_top: eighth and ninth builds to global route, on the R26 RTL
-================================================================
+bhs_top: eighth to tenth builds to global route, on the R26 RTL
+===============================================================
 
 Both builds take the top RTL of review row R26 (register slices at both stream ports),
 the clock trunks of ``flow/top/clock_trunk.tcl`` and a placement target density of 0.40
@@ -74,5 +74,55 @@ Fixes for the next build
 - At global route a clock net of a higher level whose loads read more than the aim less
   4 ps is split (``flow/clock_ports.tcl``), which reaches such nets at both levels.
 
-The tenth top (``build/flow_top``) was placed on the eighth partition build's final views
-with the first of these.
+Tenth build: on the signed-off partition's views
+------------------------------------------------
+
+``build/flow_top`` was placed on views written from the eighth partition build's final
+database, the one that passed sign-off, with the SLVT reset chains, and took the
+three-round electrical pass at global route (``make top-cts
+build/flow_top/8_groute_congestion.png TOP=build/flow_top THREADS=4``)::
+
+    4_place 4.7 GB    8_groute 1633 s 3609 MB    8_groute_electrical 64 s 2515 MB
+
+The electrical pass now reached the trunk nets that one round had left::
+
+    round 1, clknet_1_1_0_clktrunk_logic_net_8_regs: 90.0 ps at its loads, BUFx12f_ASAP7_75t_SL
+    round 2, clknet_1_0_0_clktrunk_logic_net_8_regs: 165.2 ps at its loads, BUFx12f_ASAP7_75t_SL
+    round 3, clknet_1_0_0_clktrunk_logic_net_8_regs: 158.9 ps at its loads, BUFx16f_ASAP7_75t_SL
+    clknet_1_0_0_clktrunk_logic_net_8_regs: loads split between two BUFx16f_ASAP7_75t_SL
+
+Global route has no overflow (475,995 um, 29,945 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, SS setup and FF hold
+     - ninth build
+     - tenth build
+   * - worst setup, total
+     - -90.1 ps, -190.6 ps
+     - -34.0 ps, -123.2 ps
+   * - ``u_dec0/rst_n``
+     - -90.1 ps
+     - met
+   * - hold at FF
+     - +10.0 ps
+     - +10.0 ps
+   * - pins over 80 ps at SS
+     - 32, worst 367.2 ps
+     - 7, worst 366.7 ps
+
+The worst setup paths now run inside the collector, from ``u_collect/last_served[1]_reg``
+to ``op_corrected[4]``, ``[8]``, ``[11]`` and ``[5]`` (-34.0 to -14.3 ps), with 15 wire
+and slew buffers on a path of 1,009 ps and the capturing register clocked 106.6 ps before
+the launching one; the clock-gate enable of the fit unit reads -24.4 ps. Of the seven
+slew pins, four are the clock mux's scan-mode pins and inverter (366.7, 365.3, 140.9 and
+118.1 ps). The tree stage moves the mux, which the placement stage had put beside its
+inverter, 58 um away, and scan_mode is a case constant, so no repair sees those nets. The
+other three are the trunk's first buffers (``clkbuf_regs_1_clk/A`` 88.7 ps,
+``clkbuf_0_ctl_clk/A`` 88.6 ps, ``u_clk/u_scan_mux/Y`` 88.3 ps).
+
+The scan-mode pins now get a repeater chain from the input buffer after the tree stage,
+with the inverter moved beside the mux (``flow/top/divider_clock.tcl``); on a copy of the
+tenth build's tree-stage database that read 45.2 ps at A2 and 27.6 ps at B2. The eleventh
+build takes it from the tree stage on the same placement.
