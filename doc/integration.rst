@@ -9,21 +9,18 @@ the chip side needs for that. The ports themselves are described in *Lengthwise-
 interfaces*, and the reasons behind the budgets in *Lengthwise-BHS specification*,
 section *Budgets and margins*.
 
-The latest builds that belong together are the partition's second build (*bhs_dec:
-second build to GDS, with the input hold budget*) and the top's third build, which was
-routed on that partition's views (*bhs_top: third build, detailed route, GDS and
-sign-off*). Each has had a complete sign-off run, and neither passed (*bhs_dec: sign-off
-of the second build*, *bhs_top: complete sign-off run on the third build*). Both layouts
-are older than the RTL freeze. The top's RTL in that build (commit 3ef4242) is also older
-than the change for review rows R24 and R25, so its netlist does not read
-``s_axis_soft_tlast`` or ``s_axil_wstrb``. It neither checks ``tlast`` against the beat
-count nor answers a write with partial strobes with SLVERR. The frozen partition RTL has
-since been taken to GDS and through sign-off in a fifth build (*bhs_dec: fifth build, the
-frozen RTL to GDS on the current flow*), but no top has been routed on it, and the
-hand-off was not run on it. The outline and the pin sides are fixed by the
-specification, while the views, the top's power grid (see *Supply*) and every figure
-below will change with the first routed top on the frozen RTL, on which ``make
-handoff`` is run again.
+The partition is signed off. Its eighth build, on the frozen RTL, passed a full sign-off
+run, and ``make handoff-dec`` has written its hand-off from that database (*bhs_dec:
+eighth build, repeaters on long SRAM clock feeds*, *bhs_dec: hand-off of the eighth
+build*). The top is not. Its last routed build, the third, is older than the RTL freeze
+and than review rows R24 to R26, so its netlist neither checks ``s_axis_soft_tlast``
+against the beat count, nor answers a write with partial strobes with SLVERR, nor has the
+stream ports' register slices (*bhs_top: third build, detailed route, GDS and
+sign-off*). The current top RTL has been taken to global route on the signed-off
+partition's views (*bhs_top: eighth to tenth builds to global route, on the R26 RTL*),
+but not routed, so no top hand-off exists yet. The outline and the pin sides are fixed
+by the specification, while the top's views, its power grid (see *Supply*) and the top's
+figures below will change with its first routed build on the current RTL.
 
 
 Outline and placement
@@ -330,9 +327,11 @@ but no routed top carries it yet.
    * - item
      - value
    * - power (sign-off's figure)
-     - 593.83 mW in all, counting each partition at the 144.2 mW of its own run at TT
-       on the bench's workload (*bhs_top: complete sign-off run on the third build*,
-       *bhs_dec: sign-off of the second build*)
+     - 593.83 mW in all on the third top, counting each partition at the 144.2 mW of
+       its own run at TT on the bench's workload (*bhs_top: complete sign-off run on the
+       third build*, *bhs_dec: sign-off of the second build*). The signed-off eighth
+       partition build reads 144.87 mW (*bhs_dec: eighth build, repeaters on long SRAM
+       clock feeds*)
    * - static drop per rail (the specification's limit)
      - 2% in all, 1% in a partition and 1% at the top (7 mV each at the 0.7 V typical
        supply)
@@ -356,7 +355,7 @@ Scan
 The block is full scan with 184 chains. Chains never mix clock domains, and in shift
 mode every chain, the control domain's too, runs on ``clk``.
 
-.. list-table:: Scan chains (*bhs_dec: sign-off of the second build*, *bhs_top: third build, detailed route, GDS and sign-off*)
+.. list-table:: Scan chains (*bhs_dec: eighth build, repeaters on long SRAM clock feeds*, *bhs_top: third build, detailed route, GDS and sign-off*)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -557,50 +556,19 @@ memory of every step that runs a tool in ``times.txt``.
 Open items
 ----------
 
-Nothing is signed off. These are the project's open sign-off items as they stand, with
-their figures and the run that gave each. For the partition the project's items are
-those of the fifth build, on the frozen RTL, while the views that can be handed off with
-the third top are the second build's, so both are given.
+The partition passes sign-off on its eighth build: setup +3.3 ps at SS, hold +2.6 ps
+at FF, worst data slew 79.8 ps, worst register clock pin 37.0 ps at TT, static drop
+0.60% on ``VDD`` and 0.48% on ``VSS``, DRC and LVS clean (*bhs_dec: eighth build,
+repeaters on long SRAM clock feeds*). One of our own checks still misses on it: a leaf
+clock buffer's input, ``clkbuf_leaf_99_clk_regs/A``, reads 50.5 ps at SS against 50 ps
+(``checks/clock_transition.py``, one of 15,683 clock pins), which sign-off's clock check
+does not count, since it judges register and macro clock pins.
 
-.. list-table:: Open items of ``bhs_dec``
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - item
-     - fifth build (*bhs_dec: fifth build, the frozen RTL to GDS on the current flow*)
-     - second build, the views of the hand-off (*bhs_dec: sign-off of the second build*)
-   * - setup and hold
-     - setup -3.5 ps at SS on 1 endpoint (into ``u_synd/row_nonzero_q[8]_reg``), hold
-       -26.5 ps at FF on 66 endpoints, -19.2 ps at TT on 19 and -6.4 ps at SS on 1, the
-       worst into the scan input ``u_wb/mask_channel_low_reg/SI``, both modes
-     - setup -9.0 ps at SS on 3 endpoints (into ``u_read/g_prior[51].value[0]_reg``),
-       hold -16.8 ps at FF on 4 endpoints and -0.4 ps at TT on 1 (into
-       ``r0_column[3]_reg``), both modes. The input ports pass with the 111 ps input
-       hold budget
-   * - data transitions
-     - 32 pins over 80 ps at SS (20 at TT, 25 at FF), worst 252.6 ps at the root of the
-       scan-enable tree
-     - 298 pins over 80 ps at SS (70 at TT, 54 at FF), worst 216 ps
-   * - clock transitions
-     - 24 of 12,219 register clock pins over 50 ps at TT in sign-off, worst 65.2 ps at
-       ``u_read/g_prior[43].parity_reg/CLK``
-     - 7 of 12,219 register clock pins over 50 ps at TT in sign-off, worst 52.1 ps. Our
-       own clock-pin check found 210 pins over 50 ps at SS (worst 120.8 ps) and 46 at FF
-       (worst 116.5 ps), first the inputs of the SRAM clock buffers
-   * - IR drop
-     - passes, 0.53% on ``VDD`` and 0.54% on ``VSS``
-     - 1.33% on ``VDD`` and 1.28% on ``VSS`` against 1%, worst at the FIFO SRAMs on the
-       south edge
-
-The fifth build's items are being worked on in the flow, and none of the following has
-been through sign-off. The ECO stage, now setup repair by threshold-voltage swaps, took
-setup to +0.6 ps in the flow's own session (*bhs_dec: ECO stage on the fifth build's
-routed database*). The global-route stage now repairs hold at FF, repairs slew a second
-time and sizes clock drivers again on the router's parasitics. A routed trial of its
-steps read +0.6 ps of setup at SS after the ECO and +2.7 ps of hold at FF in the flow's
-reports, with 64 slew misses on data nets and 20 register clock pins over 50 ps at TT
-(worst 60.7 ps), the latter from a leaf rule that has since been corrected (*bhs_dec:
-global-route stage for the sixth build*).
+The top is not signed off. Its items below come from the third build, the last one
+routed and signed, unless a row says otherwise. At global route on the current RTL and
+the signed-off partition's views, the tenth top reads setup -34.0 ps at SS inside the
+collector, hold +10.0 ps at FF, seven pins over 80 ps and no overflow (*bhs_top: eighth
+to tenth builds to global route, on the R26 RTL*).
 
 .. list-table:: Open items of ``bhs_top`` (third build unless the row says otherwise)
    :header-rows: 1
