@@ -222,4 +222,6 @@ what keeps it over 20 minutes. The latest timing, from a clean clone of commit c
 with nothing else running, took 22 min 56 s with all nine steps passing: the partition
 flow 18.3 min, the top's function checks 13.8 min beside it, then the early partition
 run 4.5 min. From a clean clone of commit 3f42643 (the top RTL of review row R26), with two
-sign-off runs of the partition beside it, it took 25 min 24 s with all nine steps passing.
+sign-off runs of the partition beside it, it took 25 min 24 s with all nine steps passing. The landing of commit ae82044 reported
+its CI run, on a clean clone, as passing in 685 s (11 min 25 s); we have no breakdown of
+that run's steps, and have not timed it again on an idle machine since.
