@@ -361,3 +361,12 @@ out tap cells. Each record names the commit that it ran on.
      - n/a
      - n/a
      - 16 files with manifest; trunk 93.1% on M5 and M6
+   * - :doc:`top_groute_ninth`
+     - bhs_top
+     - eleventh build: scan-mode chain to the clock mux, higher clock levels split at global route; global route
+     - -45.5
+     - -114.0
+     - +10.0
+     - 0
+     - not routed
+     - 29,946 cells; 3 slew pins over 80 ps (83.8 ps)

@@ -126,3 +126,41 @@ The scan-mode pins now get a repeater chain from the input buffer after the tree
 with the inverter moved beside the mux (``flow/top/divider_clock.tcl``); on a copy of the
 tenth build's tree-stage database that read 45.2 ps at A2 and 27.6 ps at B2. The eleventh
 build takes it from the tree stage on the same placement.
+
+Eleventh build: the scan-mode chain
+-----------------------------------
+
+``build/flow_top11`` took the tenth build's placement (placed again, since
+``flow/clock_ports.tcl`` changed) through the tree and global route with the scan-mode
+chain of ``flow/top/divider_clock.tcl`` and the split of higher clock levels at global
+route (``make -o build/flow_dec/final.odb top-cts ... TOP=build/flow_top11 THREADS=4``;
+the ``-o`` keeps make from rebuilding the signed-off partition, whose tree stage reads
+``flow/clock_ports.tcl`` too). The tree-stage log::
+
+    scan mux: 45.2 ps at A2, 27.6 ps at B2
+
+At global route (no overflow, 29,946 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - tenth build
+     - eleventh build
+   * - worst setup at SS, total
+     - -34.0 ps, -123.2 ps
+     - -45.5 ps, -114.0 ps
+   * - hold at FF
+     - +10.0 ps
+     - +10.0 ps
+   * - pins over 80 ps at SS
+     - 7, worst 366.7 ps (scan mux B2)
+     - 3, worst 83.8 ps (``clkbuf_regs_1_clk/A``, ``clkbuf_0_ctl_clk/A``,
+       ``u_clk/u_scan_mux/Y``)
+
+The setup misses are all in the collector (``u_collect/op_corrected[5]`` -45.5 ps,
+``[8]`` -23.4 ps, ``credit_owed[0][5]`` -19.0 ps, ``op_corrected[11]`` -11.7 ps,
+``assembly_full[1]`` -8.1 ps). The worst path carries 21 wire and slew buffers: the
+collector's cells are spread over the leg, and the global-route repair cannot shorten the
+wires. That is not yet mended, and neither are the three slew pins at the clock mux's
+output. Not routed in this session.
