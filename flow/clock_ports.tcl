@@ -36,7 +36,7 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         if {[regexp {^(BUF|ICG|HB)} [[[$term getInst] getMaster] getName]]} {
-          if {!$split} continue
+          if {!$split || [level] ne "top"} continue
         } else {
           set leaf 1
         }
@@ -49,17 +49,18 @@ proc upsize_clock_drivers {limit {rounds 3} {parasitics placement} {split 0}} {
       set master [[$inst getMaster] getName]
       set upper 0
       if {!$leaf} {
-        # Gates, and buffers that a gate drives, are sized whatever their level. With split
-        # set, a higher level that misses the limit is split and never sized: on the eighth
-        # partition build clknet_4_13__leaf_clk_regs, a BUFx16f driving twelve leaf BUFx8
-        # over 48 by 30 um, read 50.5 ps at one of them at SS routed.
+        # Gates, and buffers that a gate drives, are sized whatever their level. At the top,
+        # with split set, a higher level that misses the limit is split and never sized. The
+        # partition keeps its signed-off tree: in its ninth build these splits took the worst
+        # clock pin at SS from 50.5 to 41.2 ps routed, but sign-off then found hold at SS
+        # 0.24 ps short on an input port.
         if {![regexp {^(BUF|ICG)} $master]} continue
         if {![string match ICG* $master]} {
           set above [[$inst findITerm A] getNet]
           if {$above eq "NULL"} continue
           set feed [$above getFirstOutput]
           if {$feed eq "NULL" || ![string match ICG* [[[$feed getInst] getMaster] getName]]} {
-            if {!$split} continue
+            if {!$split || [level] ne "top"} continue
             set upper 1
           }
         }
@@ -125,9 +126,10 @@ proc split_clock_net {net} {
     lassign [[$term getInst] getLocation] x y
     lappend loads [list $term $x $y]
   }
-  # Two loads or fewer gain nothing: each new buffer would stand on its load, at the end of
-  # the same wire
-  if {[llength $loads] < 3} {
+  # At the top two loads or fewer gain nothing: each new buffer would stand on its load, at
+  # the end of the same wire. The partition keeps the rule that it was signed off with.
+  if {[level] ne "top" && [llength $loads] < 2} { return 1 }
+  if {[level] eq "top" && [llength $loads] < 3} {
     puts [format "%s: %d loads, not split" [$net getName] [llength $loads]]
     return 0
   }

@@ -370,3 +370,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - not routed
      - 29,946 cells; 3 slew pins over 80 ps (83.8 ps)
+   * - :doc:`dec_build_ninth`
+     - bhs_dec
+     - ninth build from the tree: higher clock levels split at global route; GDS and a sign-off run stopped after the slack check
+     - +2.5
+     - 0
+     - +0.6 (FF); sign-off -0.24 at SS
+     - 0
+     - 0 (router)
+     - worst clock pin 41.2 ps at SS; not adopted

@@ -44,9 +44,12 @@ The ECO stage that lost the router's patches in the sixth build now extracts in 
 session of its own and applies its threshold swaps to a fresh copy of the routed
 database. One of our own checks still misses on it: a leaf clock buffer's input reads
 50.5 ps at SS against 50 ps (`checks/clock_transition.py`, one of 15,683 clock pins).
-The global-route stage now splits such higher clock levels, which changes the flow
-after that commit, and a rebuild on it is in `signoff/pending` until it has been run
-through sign-off.
+A ninth build that split such higher clock levels at global route took that pin to
+41.2 ps, but sign-off then found hold at SS 0.24 ps short on one input port register
+([runs/dec_build_ninth.rst](runs/dec_build_ninth.rst)), so the partition keeps the eighth
+build's flow and the split acts at the top only. The partition's code path at the
+current commit is that of commit 3d7f4d2; `make` has not been rerun from a clean checkout
+on it.
 
 The top is not yet routed on the current RTL. Its sixth build went through global route
 on the fifth partition's global-route views
