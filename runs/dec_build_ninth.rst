@@ -72,8 +72,8 @@ Lock, size, design, structure, placement, crossings, equiv, bench, LVS, grid,
 electrical, parasitics, corners, power and coverage had passed when the run was stopped
 to give the folder back to the eighth build. The ECO stage's own report read hold at FF
 only (+0.6 ps), and the ECO repairs setup and slew, not hold, so a 0.24 ps hold miss at
-SS on an input port's register went through. The tree the splits left also made hold at
-FF thinner than the eighth build's (+0.6 against +2.6 ps).
+SS on an input port's register went through. Hold at FF was also thinner than in the
+eighth build (+0.6 against +2.6 ps).
 
 So the split of higher levels trades a clock-pin miss of 0.5 ps for a hold miss of
 0.24 ps at the partition. The partition keeps the eighth build's signed-off flow: the
