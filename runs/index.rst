@@ -379,3 +379,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (router)
      - worst clock pin 41.2 ps at SS; not adopted
+   * - :doc:`top_groute_ninth`
+     - bhs_top
+     - eleventh build, detailed route (R26 RTL, density 0.40) on the signed-off partition's views
+     - not read
+     - not read
+     - not read
+     - 0 at global route
+     - 0 (router, 22 iterations)
+     - 19.6 GB, 63 min at 8 threads; no ECO, GDS or sign-off

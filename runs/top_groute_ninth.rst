@@ -164,3 +164,22 @@ The setup misses are all in the collector (``u_collect/op_corrected[5]`` -45.5 p
 collector's cells are spread over the leg, and the global-route repair cannot shorten the
 wires. That is not yet mended, and neither are the three slew pins at the clock mux's
 output. Not routed in this session.
+
+Eleventh build: detailed route
+------------------------------
+
+Global route had no overflow and setup was within 46 ps, so the eleventh build went on
+to detailed route (``make -o build/flow_dec/final.odb build/flow_top11/9_route.odb
+TOP=build/flow_top11 THREADS=8``), beside the ninth partition build's ECO stage and
+sign-off run::
+
+    9_route 3772 s 19570 MB
+
+The router's violations fell over 22 iterations to none::
+
+    11438 3625 2676 974 726 569 476 445 367 342 130 62 47 39 10 10 2 2 1 1 1 0
+
+The sixth top, at density 0.60, began at 22,153 and had 9,164 left after three
+iterations (78 min at 10 threads), so the lower density is what let the top route. The
+routed database (306,708 vias) has not been through the ECO stage, fill, GDS or any
+sign-off check in this session, and its timing after routing has not been read.

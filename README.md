@@ -51,26 +51,24 @@ build's flow and the split acts at the top only. The partition's code path at th
 current commit is that of commit 3d7f4d2; `make` has not been rerun from a clean checkout
 on it.
 
-The top is not yet routed on the current RTL. Its sixth build went through global route
-on the fifth partition's global-route views
-([runs/top_groute_sixth.rst](runs/top_groute_sixth.rst)), where four repair sessions after
-the stage took FF hold to +10.0 ps and left setup misses only on `m_axis_rpt_tready`
-(-176.1 ps); its detailed route was stopped after three passes (22,153, 10,952 and 9,164
-violations, 78 min at 10 threads, 17.9 GB) to give the machine to the partition's
-sign-off. Two changes came out of it for the next top build. The clock port now drives
-two trunks laid before the tree, one up the channel to the partitions and one to the top's
-logic, which on a trial took the registers' mean clock arrival from 904 to 574 ps at SS
-and the port input misses at global route from -130.7 to -49.8 ps on soft data and from
--185.5 to -62.6 ps on `m_axis_rpt_tready`
-([runs/top_clock_insertion_sixth.rst](runs/top_clock_insertion_sixth.rst)). The rest of
-those paths is logic between the pin and the first register, against the specification's
-rule that every port is registered next to its pin, hence review row R26. The top grid
+The top is not signed off, so the design is not signed off. The top RTL of review row
+R26 has been taken through global route three times
+([runs/top_groute_ninth.rst](runs/top_groute_ninth.rst)), the last two on the signed-off
+partition's final views, with the clock trunks, a placement density of 0.40, SLVT reset
+chains to the partitions, a three-round trunk repair and a repeater chain to the clock
+mux's scan-mode pins. The eleventh build reads setup -45.5 ps at SS, all inside the
+collector, whose paths are long wires with up to 21 wire buffers, hold +10.0 ps at FF,
+three pins at 83.8 ps against 80 ps at the clock mux's output, and no overflow.
+Its detailed route converged to no violation in 22 iterations (63 min at 8 threads,
+19.6 GB), where the sixth build at a density of 0.60 had 9,164 left after three; its
+routed timing, ECO, GDS and sign-off have not been run. The top grid
 was rebuilt for its 1% share of the static drop (M8 over the whole L, dense M9, bumps
 every 25 um), judged on grid-only databases
 ([runs/top_ir_grid.rst](runs/top_ir_grid.rst)). The last top taken to GDS and through
 sign-off is older: RTL of commit 3ef4242 on the second partition build's views
 ([runs/top_route_third.rst](runs/top_route_third.rst),
-[runs/top_signoff_third.rst](runs/top_signoff_third.rst)). Nothing is signed off. The
+[runs/top_signoff_third.rst](runs/top_signoff_third.rst)), and the top's rows below come
+from it unless they say otherwise. The
 table gives each target of the specification against what the named run measured.
 Sign-off's figures of each full run are kept in `runs/signoff.csv`, which `signoff run
 --record` writes.
@@ -152,11 +150,11 @@ survivor stops with "the design is too large", and no formal check of ours was r
   prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
   extrinsics within 5), so the stale value is never used.
 
-What is open: the partition's routing and DRC checks and a complete sign-off run on the
-mended ECO stage; the top's build on the R26 RTL, the clock trunks and
-the partition's final views, its detailed route and every sign-off item after it, which
-the third build's record lists (slack, electrical, clocks, LVS wells, IR drop, DRC); the
-top's clock trunk share; the flat-timing hold miss into the partitions' input registers,
+What is open: the partition's clock-pin miss of 0.5 ps in our own check; the top's
+setup in the collector and its three slew pins at global route, its routed build on the
+R26 RTL and every sign-off item after it, which the third build's record lists (slack,
+electrical, clocks, LVS wells, IR drop, DRC); the top's clock trunk share; the top's
+hand-off; the flat-timing hold miss into the partitions' input registers,
 which the partition's views do not show; proofs for the eight surviving mutants; and a
 `make signoff` run from a clean checkout. Figures in this file come from the runs named
 in the table; the layout pictures are those runs' own.
