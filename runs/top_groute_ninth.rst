@@ -180,6 +180,8 @@ The router's violations fell over 22 iterations to none::
     11438 3625 2676 974 726 569 476 445 367 342 130 62 47 39 10 10 2 2 1 1 1 0
 
 The sixth top, at density 0.60, began at 22,153 and had 9,164 left after three
-iterations (78 min at 10 threads), so the lower density is what let the top route. The
+iterations (78 min at 10 threads). Between the two, the RTL (review row R26), the views,
+the clock and feed scripts and the placement density all changed, and the density is the
+one aimed at the router's crowding on M2 to M4. The
 routed database (306,708 vias) has not been through the ECO stage, fill, GDS or any
 sign-off check in this session, and its timing after routing has not been read.

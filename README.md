@@ -35,7 +35,8 @@ design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 
 lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
 codeword interval of 569 cycles.
 
-The partition is signed off. Its eighth build, the frozen RTL on the flow of commit
+The partition has passed sign-off, though not yet in a `make signoff` run from a clean
+checkout. Its eighth build, the frozen RTL on the flow of commit
 3d7f4d2, gave SIGNOFF PASS in a full `signoff run --record` on its routed database, with
 28 checks passed ([runs/dec_build_eighth.rst](runs/dec_build_eighth.rst)): setup +3.3 ps
 at SS, hold +2.6 ps at FF, static drop 0.60% on VDD and 0.48% on VSS, worst data slew
@@ -48,7 +49,7 @@ A ninth build that split such higher clock levels at global route took that pin 
 41.2 ps, but sign-off then found hold at SS 0.24 ps short on one input port register
 ([runs/dec_build_ninth.rst](runs/dec_build_ninth.rst)), so the partition keeps the eighth
 build's flow and the split acts at the top only. The partition's code path at the
-current commit is that of commit 3d7f4d2; `make` has not been rerun from a clean checkout
+current commit is equivalent to that of commit 3d7f4d2; `make` has not been rerun from a clean checkout
 on it.
 
 The top is not signed off, so the design is not signed off. The top RTL of review row
