@@ -27,10 +27,15 @@ rename sdc_set_driving_cell set_driving_cell
 if {$tree_built} { set_propagated_clock [all_clocks] }
 
 # Parasitics: extracted once routed, else estimated from placement
+# The timer takes extracted parasitics only from a SPEF. Without the read, the views of the
+# eighth partition build were written with pin loads alone: 84 ps less clock latency at the
+# LLR input registers at FF than sign-off's, so the fast view asked 100 ps too little hold.
 set_parasitics dec
 if {[grt::have_detailed_routes]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $grade(kit)/rcx_patterns.rules
+  write_spef $views/bhs_dec_$corner.spef
+  read_spef $views/bhs_dec_$corner.spef
 } else {
   estimate_parasitics -placement
 }
