@@ -38,6 +38,24 @@ BREAKS = {
         "expect": r"BENCH FAIL",
         "what": "the control reset released as soon as its pin, before the divider runs",
     },
+    "divider_stopped": {
+        "design": "design.json",
+        "file": "rtl/top/bhs_clk.sv",
+        "old": "if (divider_hold & (core_rst_n | ctl_pin_rst_n)) begin",
+        "new": "if (divider_hold) begin",
+        "run": ["+test=powerup", "+verilator+rand+reset+1"],
+        "expect": r"while both resets are asserted",
+        "what": "the divider stopped for the whole joint reset",
+    },
+    "divider_free": {
+        "design": "design.json",
+        "file": "rtl/top/bhs_clk.sv",
+        "old": "if (divider_hold & (core_rst_n | ctl_pin_rst_n)) begin",
+        "new": "if (1'b0) begin",
+        "run": ["+test=powerup", "+verilator+rand+reset+1"],
+        "expect": r"s_axil_aclk rose",
+        "what": "the divider never restarted at a joint release",
+    },
 }
 
 # Kit cells that the RTL instantiates

@@ -9,8 +9,9 @@ recomputing its budgets. Every fault found is listed below with the case that sh
 it, what we changed, and the test or run that covers it. A second reading of the plan
 against the requirements, after the first layouts, found R18 to R23. Each of those
 was first tested on the design as it then stood. A review of the first full pass
-through layout found R24 and R25, each a reason to change the top's frozen RTL, and
-the global routes of the fifth and sixth tops found R26.
+through layout found R24 and R25, each a reason to change the top's frozen RTL, the
+global routes of the fifth and sixth tops found R26, and the eleventh top's gate-level
+simulation found R27.
 
 Bench runs are named by level and plusarg (``bhs_dec`` bench run test=NAME), model
 tests by their name in the model's pytest suite, and flow runs by the report that
@@ -328,6 +329,23 @@ shows the result. "Planned" means the run does not exist yet.
        codeword as the interfaces document now gives it, and test=powerup judges
        the stream ports from the first edge at which the core reset has acted.
        test=workload still gives a codeword interval of 569 cycles.
+   * - R27
+     - The divider was held while both resets were asserted, so ``ctl_clk`` stopped
+       in the first cycles after power-up, before the control domain's reset
+       pipeline had taken the reset. The AXI4-Lite port then kept its power-up state
+       through the whole reset: in the eleventh top's gate-level run test=powerup,
+       whose scan flops start from another state than the RTL's, ``s_axil_bvalid``
+       stood at 1 through the reset and in the three cycles after both resets were
+       released together.
+     - serious
+     - The divider runs through every reset and is reset for one cycle on the edge
+       that ends a joint reset, which keeps the known phase after power-up. The
+       control port takes its reset within 14 ``clk`` cycles of the assertion.
+     - ``bhs_top`` bench run test=powerup (every AXI4-Lite VALID and READY low
+       from the 15th cycle of the joint reset on, and the first ``s_axil_aclk``
+       rise eight or more cycles after a second joint release, made on the other
+       parity, in the same phase as after power-up), and ``make ci-bench-negative``
+       on a divider stopped through the joint reset and on one never restarted
 
 The review also checked, and found sound, the memory word layouts and depths, the
 6-cycle latency, the one-cycle two-minimum loop, the single-port schedules of the

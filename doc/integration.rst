@@ -206,8 +206,10 @@ hold on it.
    * - shortest assertion
      - 16 ``clk`` cycles, each reset
    * - power-up
-     - both asserted together, which gives the divider a known phase, then released in
-       either order or together
+     - both asserted together, then released in either order or together. The
+       AXI4-Lite port has taken its reset within 14 ``clk`` cycles of the assertion,
+       and the divider restarts as the joint reset ends, which gives ``s_axil_aclk`` a
+       known phase
    * - release together
      - the core stays in reset until the control domain has taken its own, 12 ``clk``
        cycles after the release

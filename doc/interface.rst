@@ -869,8 +869,10 @@ after the first ``llr_credit``, and a ``rpt_credit`` in the first cycle after th
 partition's reset.
 
 Each reset is asserted for at least 16 ``clk`` cycles. At power-up both are asserted
-together, which gives the divider a known phase, and they may be released in either
-order or together. ``ctl_clk`` stands still while both are asserted, so the core logic
-stays in reset until the control domain has taken its own reset, 12 ``clk`` cycles
-after a release together. Stream enable is 0 until firmware sets it, so no port
+together, and they may be released in either order or together. ``ctl_clk`` runs
+through every reset, so the AXI4-Lite port has taken its reset (every VALID and READY
+low) within 14 ``clk`` cycles of a joint assertion. The divider restarts as a joint
+reset ends, which gives ``ctl_clk`` a known phase, and the core logic stays in reset
+until the control domain has been through its own reset, 12 ``clk`` cycles after a
+release together. Stream enable is 0 until firmware sets it, so no port
 accepts a transfer before then.

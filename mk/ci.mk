@@ -95,9 +95,10 @@ ci-negative: dec-gpl $(CI)/5_place_legal.odb
 	DESIGN=bhs_dec OUT=$(DEC) BAD=$(CI)/bad_flow openroad -no_init -exit checks/bad_flow_inputs.tcl > $(CI)/bad_flow.log 2>&1
 	grep -c "^caught" $(CI)/bad_flow.log | grep -qx 4
 
-# The bench's schedule assertions each fail on a broken copy of the RTL. The power-up run
+# The bench's schedule assertions each fail on a broken copy of the RTL, and so does the
+# power-up run on a divider stopped through the joint reset or never restarted. The power-up run
 # does not fail on a control reset released before the divider runs (control_release),
 # since two-state simulation hides it; the four-state reset check shows that case in
 # make sim-checks-negative.
 ci-bench-negative:
-	python3 checks/bench_negative.py wrap_bubble layer_bubble --out $(CI)/bench_negative
+	python3 checks/bench_negative.py wrap_bubble layer_bubble divider_stopped divider_free --out $(CI)/bench_negative

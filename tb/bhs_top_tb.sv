@@ -953,18 +953,47 @@ module bhs_top_tb;
     axil_checked = 1'b1;
   endtask
 
-  // Both resets released on the same clk edge, as at power-up. Run with
-  // +verilator+rand+reset+1 every register starts at 1, the control reset
-  // synchronizer and the AXI4-Lite state among them, and ctl_clk has no edge
-  // until the divider runs.
-  task automatic power_up_together();
-    longint released_at;
+  // Both resets held for count cycles. The control port must have taken its
+  // reset within 14 cycles: AXI4 asks for every VALID low while the reset is
+  // asserted, and no port may accept a transfer into logic in reset.
+  task automatic joint_reset(input int count);
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    step(20);
+    step(14);
+    repeat (count - 14) begin
+      step();
+      if (s_axil_bvalid || s_axil_rvalid)
+        fail("an AXI4-Lite response while both resets are asserted");
+      if (s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("an AXI4-Lite ready while both resets are asserted");
+    end
+  endtask
+
+  // Clk cycles from a joint release to the first s_axil_aclk rise at least
+  // eight cycles after it. The divider restarts as a joint reset ends, so this
+  // never changes.
+  longint joint_released_at;
+  longint first_aclk_rise;
+
+  initial begin
+    joint_released_at = -1;
+    first_aclk_rise = -1;
+  end
+
+  always @(posedge s_axil_aclk)
+    if (joint_released_at >= 0 && first_aclk_rise < 0 && cycle - joint_released_at >= 8)
+      first_aclk_rise = cycle - joint_released_at;
+
+  // Both resets released on the same clk edge, as at power-up. Run with
+  // +verilator+rand+reset+1 every register starts at 1, the control reset
+  // synchronizer and the AXI4-Lite state among them.
+  task automatic power_up_together();
+    longint released_at;
+    joint_reset(20);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
     released_at = cycle;
+    joint_released_at = cycle;
     while (cycle < released_at + 40) begin
       step();
       if (s_axis_soft_tready)
@@ -1674,10 +1703,9 @@ module bhs_top_tb;
   endtask
 
   // Both resets together in mid-traffic
-  // The control registers cannot take their reset while both resets stop
-  // ctl_clk, so they come out of it still holding stream enable 1. The core
-  // must stay in reset until they have taken it, or it streams on the stale
-  // enable before firmware has set it.
+  // The control port must be in reset before the pins are released, and the
+  // core must stay in reset until the control registers have taken theirs, or
+  // it streams on a stale stream enable before firmware has set it.
   task automatic run_rstboth();
     int order [8];
     int started;
@@ -1694,9 +1722,7 @@ module bhs_top_tb;
     started = soft_started;
     wait (soft_started == started + 4);
     step(60);
-    rst_n = 1'b0;
-    ctl_rst_n = 1'b0;
-    step(20);
+    joint_reset(20);
 
     // released together with a codeword already offered
     soft_queue_pool.delete();
@@ -1746,6 +1772,7 @@ module bhs_top_tb;
     logic [31:0] data;
     logic [1:0]  response;
     int          order [8];
+    longint      first_offset;
 
     reg_read(STATUS_ADDR, data);
     if (data[6:0] !== 7'h0F)
@@ -1779,6 +1806,24 @@ module bhs_top_tb;
     check_wordline(90);
     check_reports();
     check_ranking();
+
+    // A second joint reset, released on a clk edge of the other parity. A
+    // divider that merely ran on would restart in the other phase.
+    first_offset = first_aclk_rise;
+    axil_checked = 1'b0;
+    joint_reset(20);
+    if ((cycle - joint_released_at) % 2 == 0)
+      step();
+    rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    first_aclk_rise = -1;
+    joint_released_at = cycle;
+    step(12);
+    if (first_offset < 0 || first_aclk_rise != first_offset)
+      fail($sformatf("s_axil_aclk rose %0d clk cycles after a joint release, %0d after the power-up release",
+                     first_aclk_rise, first_offset));
+    $display("check control clock phase after a joint release: s_axil_aclk rise %0d clk cycles after it, %0d at power-up",
+             first_aclk_rise, first_offset);
   endtask
 
   // Code-table and MAX_ITER writes while decoding

@@ -505,8 +505,13 @@ module bhs_dec #(
 
   // Schedule assertions
   // They wait for the first reset, because a bench may start every register
-  // at 1 as at power-up.
+  // at random as at power-up. The flag itself must start set, so it takes an
+  // initial value in simulation; synthesis drops it with the assertions.
   logic unchecked;
+
+`ifndef SYNTHESIS
+  initial unchecked = 1'b1;
+`endif
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -1,9 +1,9 @@
 // Control clock generation for bhs_top.
 // ctl_clk is clk divided by two in a plain flop, buffered by a kit cell whose
 // output pin carries the generated clock in the constraints. In scan mode a
-// kit-cell mux hands the control domain clk instead. The divider is held only
-// while both resets are asserted, so either domain keeps its clock through a
-// reset of the other alone.
+// kit-cell mux hands the control domain clk instead. The divider runs through
+// every reset, so that the control domain takes its reset while the pins are
+// held, and restarts in a known phase as a joint reset of both domains ends.
 module bhs_clk (
   input  logic clk,
   input  logic core_rst_n,
@@ -26,18 +26,23 @@ module bhs_clk (
     divider_hold <= ~core_rst_n & ~ctl_pin_rst_n;
   end
 
+  // Stopped while both resets were asserted, the divider left the control
+  // domain in its power-up state, and a chip released that way showed an
+  // AXI4-Lite response with no request. It now stops for one cycle only, on
+  // the edge that ends the joint reset.
   always_ff @(posedge clk) begin
-    if (divider_hold) begin
+    if (divider_hold & (core_rst_n | ctl_pin_rst_n)) begin
       divider <= 1'b0;
     end else begin
       divider <= ~divider;
     end
   end
 
-  // The control domain has no clock while the divider is held, and its reset
-  // pipeline may have stopped half way. Hold the release back until the
-  // divider has run for seven clk cycles, so that the domain sees its reset
-  // on at least two ctl_clk edges whatever state it stopped in.
+  // In a four-state simulation the divider is unknown until that restart, so
+  // the control domain takes its reset only after the release. Hold the
+  // release back until the divider has run for seven clk cycles, so that the
+  // domain sees its reset on at least two ctl_clk edges whatever state its
+  // reset pipeline is in.
   always_ff @(posedge clk) begin
     if (divider_hold) begin
       divider_started <= 3'd0;
@@ -50,9 +55,9 @@ module bhs_clk (
     ctl_release_n <= ctl_pin_rst_n & (divider_started == 3'd7);
   end
 
-  // By then the control registers have taken their reset, which they cannot
-  // do while both resets hold the divider. The core waits for this, because
-  // it would otherwise act on their power-up values.
+  // By then the control registers have taken their reset, which in a
+  // four-state simulation they only do after a joint release. The core waits
+  // for this, because it would otherwise act on their power-up values.
   always_ff @(posedge clk) begin
     ctl_reset_done <= divider_started == 3'd7;
   end

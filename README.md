@@ -214,7 +214,9 @@ illegal macro or an unconnected supply), `signoff run --early` on both levels, t
 floorplan and scan target check of the placed partition, and that check on a broken
 copy, which it must reject. It also builds the partition's bench on two broken copies of
 the RTL (no bubble after a longer layer, no stop cycle at the iteration end), whose
-schedule assertions must fire. `.ci/run` installs what these use and calls `make ci`.
+schedule assertions must fire, and the top's bench on two broken copies of the clock
+divider (stopped for the whole joint reset, never restarted at its end), on which the
+power-up run must fail. `.ci/run` installs what these use and calls `make ci`.
 The steps run side by side in lanes (`mk/ci.mk`): the partition flow keeps its threads at
 full priority and the function checks run niced beside it, and each step's verdict and
 wall time go to `build/ci/results.txt`. From a clean clone of commit a8813a3, `.ci/run`
