@@ -2236,7 +2236,7 @@ module bhs_top_tb;
   longint report_taken [$];
 
   always @(posedge clk_sample)
-    if (m_axis_rpt_tvalid && m_axis_rpt_tready && m_axis_rpt_tlast)
+    if (streams_checked && m_axis_rpt_tvalid && m_axis_rpt_tready && m_axis_rpt_tlast)
       report_taken.push_back(cycle + 1);
 
   task automatic switch_settings(input int cw_per_read, input int wl_per_block, input logic [15:0] number,
