@@ -62,6 +62,18 @@ dec-groute: $(DEC)/8_groute.odb $(DEC)/reports/8_groute_slow.txt $(DEC)/reports/
 dec-route: $(DEC)/9_route.odb
 dec-final: $(DEC)/final.gds $(DEC)/reports/final_slow.txt $(DEC)/reports/final_fast.txt $(DEC)/final.png
 
+# The partition's stages run at the thread counts of its signed-off eighth build: 10 from
+# synthesis through detailed route, 8 for the ECO stage and after (runs/dec_build_eighth.rst,
+# runs/dec_build_eighth_eco.rst). The placer, router and resizer give the same database
+# again only at the same count, so these stay fixed whatever THREADS is for the top.
+DEC_THREADS ?= 10
+DEC_ECO_THREADS ?= 8
+$(DEC)/1_synth.v $(DEC)/2_floorplan.odb $(DEC)/3_pdn.odb $(DEC)/4_scan.odb $(DEC)/5_place.odb \
+  $(DEC)/6_repair.odb $(DEC)/7_cts.odb $(DEC)/7_hold.odb $(DEC)/8_groute.odb $(DEC)/9_route.odb: \
+  private THREADS = $(DEC_THREADS)
+$(DEC)/1_synth.v: private YOSYS_MAX_THREADS = $(DEC_THREADS)
+$(DEC)/10_eco.odb $(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v: private THREADS = $(DEC_ECO_THREADS)
+
 $(GRADE): $(call src,flow/grade_setup.tcl)
 	$(call run,grade set-up,tclsh flow/grade_setup.tcl $@,build/grade/grade.log)
 
