@@ -506,12 +506,11 @@ module bhs_dec #(
   // Schedule assertions
   // They wait for the first reset, because a bench may start every register
   // at random as at power-up. The flag itself must start set, so it takes an
-  // initial value in simulation; synthesis drops it with the assertions.
+  // initial value, which simulation applies after the random start; nothing but
+  // the assertions reads the flag, so synthesis removes it with them.
   logic unchecked;
 
-`ifndef SYNTHESIS
   initial unchecked = 1'b1;
-`endif
 
   always_ff @(posedge clk) begin
     if (reset)
