@@ -85,6 +85,27 @@ def early_release(args):
     print(f"{copy}: control reset released with its pin, before the divider runs")
 
 
+def reset_done_stuck(args):
+    os.makedirs(args.out, exist_ok=True)
+    with open(args.files) as file:
+        files = json.load(file)["files"]
+    target = [path for path in files if os.path.basename(path) == "bhs_clk.sv"]
+    if len(target) != 1:
+        sys.exit(f"bhs_clk.sv is listed {len(target)} times in {args.files}")
+    with open(target[0]) as file:
+        text = file.read()
+    old = "ctl_reset_done <= divider_started == 3'd7;"
+    if text.count(old) != 1:
+        sys.exit(f"the control reset's done flag found {text.count(old)} times in {target[0]}")
+    copy = os.path.join(args.out, "bhs_clk.sv")
+    with open(copy, "w") as file:
+        file.write(text.replace(old, "ctl_reset_done <= 1'b1;"))
+    with open(os.path.join(args.out, "files.txt"), "w") as file:
+        for path in files:
+            file.write((copy if path == target[0] else path) + "\n")
+    print(f"{copy}: core reset released without waiting for the control domain's reset")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -100,8 +121,11 @@ def main():
     release = commands.add_parser("release", help="release the control reset before the divider runs")
     release.add_argument("files", help="design description (design.json) of bhs_top")
     release.add_argument("out")
+    done = commands.add_parser("done", help="release the core reset without waiting for the control domain")
+    done.add_argument("files", help="design description (design.json) of bhs_top")
+    done.add_argument("out")
     args = parser.parse_args()
-    breaks = {"chain": broken_chain, "reset": missing_reset, "release": early_release}
+    breaks = {"chain": broken_chain, "reset": missing_reset, "release": early_release, "done": reset_done_stuck}
     try:
         breaks[args.command](args)
     except (scan_shift.Failure, netlist.ParseError, OSError) as error:

@@ -75,11 +75,15 @@ foreach flavour $grade(flavours) {{
 read_slang --top {level} --compat=vcs --ignore-assertions -D SYNTHESIS {' '.join(files)}
 hierarchy -check -top {level}
 yosys proc
+opt_clean
 write_verilog -noattr {verilog}
 """)
     run(["yosys", "-c", script], os.path.join(out, "convert.log"))
 
-    # X must reach the outputs, so no register may start from a value
+    # X must reach the outputs, so no register may start from a value. opt_clean above
+    # removes registers that nothing reads, such as the partition's flag that holds its
+    # assertions off until the first reset (the assertions are ignored here), whose
+    # initial value cannot reach an output.
     with open(verilog) as file:
         text = file.read()
     initialized = re.findall(r"^\s*(?:initial\b|reg\b[^;]*=)", text, re.M)

@@ -44,8 +44,10 @@ sim-xprop-top: $(SIM)/cells.v
 	  --out $(SIM)/xprop_top
 
 # Each check fails on a broken input: chain 7 of the partition cut in the middle, the
-# partition controller's state register without its reset, and the top's control reset
-# released with its pin while the divider is still held
+# partition controller's state register without its reset, the top's control reset
+# released with its pin while the divider is still held, and the top's core reset released
+# without waiting for the control domain (ctl_reset_done stuck at 1, a mutant that the
+# two-state bench cannot see, since the divider runs through the joint reset there)
 SIM_BAD := $(SIM)/negative
 sim-checks-negative: $(SIM)/cells.v
 	@rm -rf $(SIM_BAD) && mkdir -p $(SIM_BAD)
@@ -61,3 +63,7 @@ sim-checks-negative: $(SIM)/cells.v
 	! python3 checks/reset_xprop.py --level bhs_top --name bhs_top_early_release --files $(SIM_BAD)/release/files.txt \
 	  --cells $(SIM)/cells.v --out $(SIM_BAD)/xprop_top > $(SIM_BAD)/xprop_top.log 2>&1
 	grep -E "^CHECK reset_xprop_bhs_top_early_release FAIL .*s_axil_awready at cycle [0-9]+ \(released together\)" $(SIM_BAD)/xprop_top.log
+	python3 checks/bad_sim_inputs.py done design.json $(SIM_BAD)/done
+	! python3 checks/reset_xprop.py --level bhs_top --name bhs_top_done_stuck --files $(SIM_BAD)/done/files.txt \
+	  --cells $(SIM)/cells.v --out $(SIM_BAD)/xprop_done > $(SIM_BAD)/xprop_done.log 2>&1
+	grep -E "^CHECK reset_xprop_bhs_top_done_stuck FAIL .*s_axis_soft_tready at cycle [0-9]+ \(released together\)" $(SIM_BAD)/xprop_done.log

@@ -117,7 +117,20 @@ fails run test=rstctl,reduced as the reading of slots 2 and 3 did. These steps a
 (test=collide,longlayer from 39 to 45 us, test=rstctl,reduced from 66 to 73 us), about
 0.7 s a pass of the top bench.
 
-By our reading of the RTL, each of the eight survivors left changes nothing at the ports
+The top's RTL of review row R27 (the divider runs through a joint reset) leaves one more
+survivor in the top's draw, run at commit aa2c9a8 (`signoff run --only
+lock,design,bench,coverage,mutants`: 15 of 15 bench runs, 99.1% of lines and 98.2% of
+branches, 27 of 30 mutants and 19 of 20 on control caught): `divider_started == 3'd7`
+stuck at 1 into `u_clk.ctl_reset_done`, so the core reset no longer waits for the control
+domain's. In a two-state simulation the control domain takes its reset during every
+joint reset, because the divider now runs through it, so no port can show the change.
+In a four-state simulation the control registers are unknown until the divider restarts
+at the release, and the core then acts on them: our four-state reset check
+(`checks/reset_xprop.py`) fails on a copy of the RTL with this change (`s_axis_soft_tready`
+unknown at cycle 10 after a joint release), and `make sim-checks-negative` runs that copy.
+The bench itself still lets it through, which we list as a weakness of the two-state draw.
+
+By our reading of the RTL, each of the eight older survivors changes nothing at the ports
 under a legal input. That is reasoning and not a proof: sign-off's own analysis of a
 survivor stops with "the design is too large", and no formal check of ours was run:
 
