@@ -251,4 +251,9 @@ an empty HOME and nothing else running, `.ci/run` took 757 s (12 min 37 s) with 
 nine steps passing (`build/ci/results.txt`): the partition flow 618 s, the top's function
 checks 542 s and the partition's 397 s beside it, then the early partition run 136 s,
 the bench negatives 132 s, the early top run 67 s, the negatives 22 s, the targets 15 s
-and the model tests 3 s.
+and the model tests 3 s. From a clean clone of commit ec81292 (review row R27 and its bench), with an empty
+HOME and the partition's global-route stage running beside it (load average about 2 of
+15 cores), `.ci/run` took 731 s (12 min 11 s) with all nine steps passing: the
+partition flow 594 s, the top's function checks 552 s and the partition's 420 s, the
+bench negatives 220 s (now four breaks), the early partition run 132 s, the early top
+run 73 s, the negatives 20 s, the targets 10 s and the model tests 3 s.
