@@ -424,3 +424,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 131 (router, 20 iterations, not converging)
      - 9 slew pins at global route, worst 167.5 ps at a leaf clock buffer's input; stopped
+   * - :doc:`dec_build_tenth`
+     - bhs_dec
+     - tenth build, from a clean build/ (``make dec-final``, flow of the eighth with the ECO's hold swaps), full sign-off
+     - +3.5
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 (sign-off)
+     - SIGNOFF PASS, 28 checks; own checks pass, worst clock pin 48.7 ps at SS; 97 min synthesis to GDS, 31.4 GB peak
