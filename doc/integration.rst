@@ -557,14 +557,13 @@ memory of every step that runs a tool in ``times.txt``.
 Open items
 ----------
 
-The partition passes sign-off on its eighth build with the ECO stage's hold swaps:
-setup +3.3 ps at SS, hold +4.3 ps at FF, worst data slew 79.8 ps, worst register clock
-pin 37.0 ps at TT, port skew 35.2 ps, static drop 0.60% on ``VDD`` and 0.48% on ``VSS``,
-DRC and LVS clean (*bhs_dec: eighth build with the hold swaps of the ECO stage*). Its
-views are those of the eighth build. One of our own checks still misses on it: a leaf
-clock buffer's input, ``clkbuf_leaf_99_clk_regs/A``, reads 50.5 ps at SS against 50 ps
-(``checks/clock_transition.py``, one of 15,683 clock pins), which sign-off's clock check
-does not count, since it judges register and macro clock pins.
+The partition passes sign-off on its tenth build, built from a clean ``build/`` with
+``make dec-final``: setup +3.5 ps at SS, hold +5.1 ps at FF, worst data slew 79.3 ps,
+worst register clock pin 38.6 ps at TT, port skew 35.5 ps, static drop 0.60% on ``VDD``
+and 0.48% on ``VSS``, DRC and LVS clean, and every one of our own checks passes on it,
+the clock pins at 48.7 ps at SS among them (*bhs_dec: tenth build, from a clean build/ at
+the current flow, full sign-off*). Its views are written from that database one corner a
+session, with the extracted parasitics read back.
 
 The top is not signed off. Its eleventh build, on the current RTL and the partition's
 views, went through routing, the ECO stage, GDS and a sign-off run without DRC (*bhs_top:

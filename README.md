@@ -33,7 +33,11 @@ the interfaces document now gives it, test=powerup judges the stream ports once 
 reset has acted, and the new test=slices stalls both slices. On that RTL sign-off's
 design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 98.5% of
 lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
-codeword interval of 569 cycles.
+codeword interval of 569 cycles. It changed last for review row R27, from the eleventh
+top's gate-level power-up run: the control clock's divider runs through a joint reset and
+restarts for one cycle as it ends, so the AXI4-Lite port takes its reset while the pins
+are held. The partition's RTL changed only in its assertions' start flag, which synthesis
+removes (the synthesized netlist is byte for byte the same).
 
 The partition has passed sign-off, though not yet in a `make signoff` run from a clean
 checkout. Its signed-off database is the eighth build (the frozen RTL on the flow of
