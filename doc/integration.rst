@@ -9,15 +9,15 @@ the chip side needs for that. The ports themselves are described in *Lengthwise-
 interfaces*, and the reasons behind the budgets in *Lengthwise-BHS specification*,
 section *Budgets and margins*.
 
-The partition is signed off. Its eighth build, on the frozen RTL, with the ECO stage's
-hold swaps, passed a full sign-off run, and ``make handoff-dec`` has written its hand-off
-from that database (*bhs_dec: eighth build with the hold swaps of the ECO stage*). The top
-is not. Its eleventh build, on the current RTL (review rows R24 to R26 in), was routed,
-taken to GDS and through a sign-off run without DRC, which passed timing, electrical,
-clocks, LVS and routing and failed the gate-level simulation (*bhs_top: eleventh build
-routed, ECO, GDS and sign-off*). No top hand-off has been written yet. The outline and
-the pin sides are fixed by the specification, while the top's views and the top's
-figures below will change with its next build.
+The partition is signed off. Its tenth build, made from an empty ``build/`` with the
+flow of the signed-off eighth build, passed a full sign-off run, and ``make handoff-dec``
+has written its hand-off from that database (*bhs_dec: tenth build, from a clean build/
+at the current flow, full sign-off*). The top is not signed off. Its fourteenth build, on
+the current RTL (review rows R24 to R27 in), was routed, taken to GDS and through a
+sign-off run of every check but DRC, and ``make handoff-top`` has written its hand-off
+from that database (*bhs_top: fourteenth build, from a clean build/ on the tenth
+partition's views*). The outline and the pin sides are fixed by the specification; the
+top's figures below are those of the fourteenth build.
 
 
 Outline and placement
@@ -296,9 +296,10 @@ The top grid was rebuilt after the third build for the top's 1% share of the sta
 drop, so the third build's views carry the earlier grid. The new grid has been built
 on grid-only databases (*bhs_top: a top grid for the 1% static drop*) and in the fifth
 top up to global route (*bhs_top: fifth build to global route, on the new RTL and grid*),
-and in the eleventh top, routed, where our own measurement with each partition's current
-spread along its pins reads 0.647% on ``VDD`` and 0.659% on ``VSS`` (*bhs_top: eleventh
-build routed, ECO, GDS and sign-off*).
+and in the eleventh and fourteenth tops, routed, where our own measurement with each
+partition's current spread along its pins reads 0.647% and 0.659% (eleventh) and 0.620%
+on ``VDD`` and 0.614% on ``VSS`` (fourteenth; *bhs_top: fourteenth build, from a clean
+build/ on the tenth partition's views*).
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -565,60 +566,53 @@ the clock pins at 48.7 ps at SS among them (*bhs_dec: tenth build, from a clean 
 the current flow, full sign-off*). Its views are written from that database one corner a
 session, with the extracted parasitics read back.
 
-The top is not signed off. Its eleventh build, on the current RTL and the partition's
-views, went through routing, the ECO stage, GDS and a sign-off run without DRC (*bhs_top:
-eleventh build routed, ECO, GDS and sign-off*). There sign-off passes setup (+0.8 ps at
-SS), hold (+2.6 ps at FF) in both modes, electrical, clocks (port skew included), LVS,
-routing and grid, and the top grid's own static drop is 0.647% on ``VDD`` and 0.659% on
-``VSS`` with each partition's current spread along its pins. What is open:
+The top is not signed off. Its fourteenth build, on the current RTL (review rows R24 to
+R27 in) and the tenth partition's views, went through routing, the ECO stage, GDS and a
+sign-off run of every check but DRC (*bhs_top: fourteenth build, from a clean build/ on
+the tenth partition's views*). There sign-off passes setup
+(+17.6 ps at SS), hold (+3.4 ps at FF) in both modes, electrical, LVS, routing, grid and
+the gate-level simulation, and fails the clocks check on port skew (below). Flat timing of both levels'
+netlists with sign-off's parasitics reads setup +6.5 ps at SS and hold +3.4 ps at FF,
+every clock pin is within 50 ps (worst 41.2 ps at SS), and the gate-level simulation
+passes all 24 runs. What is open:
 
-.. list-table:: Open items of ``bhs_top`` (eleventh build)
+.. list-table:: Open items of ``bhs_top`` (fourteenth build)
    :header-rows: 1
    :widths: 18 60 22
 
    * - item
      - figure
      - run
-   * - gate-level simulation
-     - every run of the top's bench fails on both netlists. From random starts, the
-       partition's RTL assertion ``one_source_on_write_port`` fires in the first cycle,
-       since the partitions are simulated from RTL at the top and their assertions rely
-       on a register's power-up value to wait for the first reset. In test=powerup an
-       AXI4-Lite response shows in the three cycles after both resets are released on
-       one edge: the control clock does not run while both resets are low, so the
-       control domain holds its power-up state until the synchronized release reaches
-       it (by our reading of the RTL and the logs; not yet traced). Until this is
-       mended, a chip that releases both resets on one edge should not trust the
-       AXI4-Lite response channel before its first request
-     - *bhs_top: eleventh build routed, ECO, GDS and sign-off*
-   * - flat hold into the partitions
-     - -38.8 ps at FF into the LLR input registers of ``u_dec1`` and ``u_dec3`` in flat
-       timing of both netlists, which sign-off on the partition's fast view passes
-       (the view asks 174.2 ps of hold at ``llr_data[48]``, where a session of the
-       partition alone at FF asks 276.3 ps); why the view writer gives less is not yet
-       found. Until it is, a chip team that times the block on the partition views
-       should not take their hold arcs at the LLR inputs as final
-     - same
-   * - clock transitions
-     - 5 clock pins over 50 ps at SS: the scan mux's output and the two tree roots it
-       drives (76.2 to 76.6 ps) and the forwarded clock's port ``s_axil_aclk``
-       (66.7 ps). The flow now buffers both; FF worst 38.4 ps
-     - same
    * - clock trunk
-     - 87.0% of the trunk's length on M6 and M7 against 90% (7,991.6 um). Short trunk
-       nets routed as signals and nets that load clock gates, which the router treats as
-       leaves, take the rest; the flow now keeps short trunk nets on the clock layers
+     - 89.4% of the trunk's 7,913.9 um on M6 and M7 against 90%. Short trunk nets
+       released to the signal layers (471.6 of the 842.1 um off M6 and M7) and nets
+       that load clock gates, which the router treats as leaves, take the rest; keeping
+       all short trunk nets on the clock layers stopped the twelfth top's detailed route
+       from converging
+     - *bhs_top: fourteenth build, from a clean build/ on the tenth partition's views*
+   * - port skew
+     - 89.7 ps at SS against 55.6 ps (5% of the period) at ``port_beats[6]_reg``, 10 of
+       the 363 port registers of ``clk`` over: the stream port's register slice is
+       clocked through four repeaters and a split leaf that the repair stages added at
+       global route, about 90 ps after the mean. Until it is mended, a chip team should
+       budget the stream input port with that skew
      - same
    * - IR drop in sign-off
      - 3.67% on ``VDD`` and 4.28% on ``VSS``: the sign-off command draws each
        partition's whole current at one node at its centre. Our own measurement with
-       the current spread reads 0.647% and 0.659% (above)
+       the current spread along each partition's pins reads 0.620% and 0.614% for the
+       top grid, 1.22% and 1.10% with the partition's own drop
      - same
    * - DRC
-     - not run on the eleventh build. The third build broke M7.W.2 (M7 at most 640 nm
-       across) 421 times at the M7 pads of the stacked vias to the partitions' supply
-       pins; the grid script now limits those pads to 0.63 um
+     - not run on the fourteenth build (the top's DRC item takes about 3 hours). The
+       third build broke M7.W.2 (M7 at most 640 nm across) 421 times at the M7 pads of
+       the stacked vias to the partitions' supply pins; the grid script limits those
+       pads to 0.63 um since, and the fourteenth build's supply shapes on M7 are each at
+       most 0.63 um across, but no DRC run has judged the merged shapes
      - *bhs_top: complete sign-off run on the third build*
+
+Until DRC has run on the top, a chip team should run its own DRC over the block's GDS
+before taping out; the partition's GDS has passed sign-off's DRC on its own.
 
 The hand-off's trunk report of each level lists the trunk net by net, with its total
 against 90%.

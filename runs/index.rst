@@ -433,3 +433,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (sign-off)
      - SIGNOFF PASS, 28 checks; own checks pass, worst clock pin 48.7 ps at SS; 97 min synthesis to GDS, 31.4 GB peak
+   * - :doc:`top_route_fourteenth`
+     - bhs_top
+     - fourteenth build, from a clean build/ on the tenth partition's views (written with the extracted parasitics): ECO, fill, GDS, sign-off without DRC
+     - +17.6 (flow's report)
+     - 0
+     - +3.4 (FF)
+     - 0 at global route
+     - not run in sign-off
+     - sign-off fails the clocks check (port skew 89.7 ps at SS) and IR (tool row); gatesim 24 of 24, slack, electrical, LVS pass; flat timing +6.5 / +3.4 ps; trunk 89.4%

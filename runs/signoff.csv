@@ -14,16 +14,16 @@ bhs_dec,synth_cells,64952
 bhs_dec,timed_endpoints,53273
 bhs_dec,wire_length_um,679094
 bhs_top,bench_codeword_interval,569
-bhs_top,cell_area_um2,3856.24
+bhs_top,cell_area_um2,4331.3
 bhs_top,core_area_um2,306511
 bhs_top,die_area_um2,311447
-bhs_top,excepted_endpoints,457
+bhs_top,excepted_endpoints,462
 bhs_top,exceptions,10
-bhs_top,hold_slack_ns,-0.388042
+bhs_top,hold_slack_ns,0.003357
 bhs_top,max_delays_ns,11.111
 bhs_top,period_ns,1.111
-bhs_top,power_mw,593.834
-bhs_top,setup_slack_ns,-0.003886
-bhs_top,synth_cells,13682
-bhs_top,timed_endpoints,18483
-bhs_top,wire_length_um,386586
+bhs_top,power_mw,596.481
+bhs_top,setup_slack_ns,0.017611
+bhs_top,synth_cells,14945
+bhs_top,timed_endpoints,20331
+bhs_top,wire_length_um,430524

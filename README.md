@@ -10,7 +10,7 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top routed (eleventh build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_eleventh.png)
+![bhs_top routed (fourteenth build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_fourteenth.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
@@ -39,67 +39,69 @@ restarts for one cycle as it ends, so the AXI4-Lite port takes its reset while t
 are held. The partition's RTL changed only in its assertions' start flag, which synthesis
 removes (the synthesized netlist is byte for byte the same).
 
-The partition has passed sign-off, though not yet in a `make signoff` run from a clean
-checkout. Its signed-off database is the eighth build (the frozen RTL on the flow of
-commit 3d7f4d2) with the hold swaps of the current ECO stage, which gave SIGNOFF PASS in
-a full `signoff run --record`, 28 checks passed
-([runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst)): setup +3.3 ps at SS,
-hold +4.3 ps at FF, static drop 0.60% on VDD and 0.48% on VSS, worst data slew 79.8 ps,
-worst register clock pin 37.0 ps at TT, port skew 35.2 ps, DRC and LVS clean. Its views
-equal the eighth build's. One of our own checks still misses on it: a leaf clock buffer's
-input reads 50.5 ps at SS against 50 ps (`checks/clock_transition.py`, one of 15,683
-clock pins). A ninth build that split such higher clock levels took that pin to 41.2 ps,
-but failed sign-off's port skew by 0.26 ps once its hold was mended
-([runs/dec_build_ninth.rst](runs/dec_build_ninth.rst)), so the partition keeps the
-eighth build's tree. The partition's flow at the current commit is that of commit 3d7f4d2
-with the ECO stage's hold swaps; `make` has not been rerun from a clean checkout on it.
+The partition is signed off. Its tenth build, made from an empty `build/` with `make
+dec-final` (the flow of its signed-off eighth build with the ECO stage's hold swaps,
+threads pinned at 10 through detailed route and 8 after), gave SIGNOFF PASS in a full
+`signoff run --record`, 28 checks passed
+([runs/dec_build_tenth.rst](runs/dec_build_tenth.rst)): setup +3.5 ps at SS, hold
++5.1 ps at FF, static drop 0.60% on VDD and 0.48% on VSS, worst data slew 79.3 ps, worst
+register clock pin 38.6 ps at TT, port skew 35.5 ps, DRC and LVS clean. Every one of our
+own checks passes on it, the clock pins at 48.7 ps at SS among them (the eighth build
+missed by 0.5 ps there).
 
-The top is not signed off, so the design is not signed off. Its eleventh build (the top
-RTL of review row R26, placement density 0.40, the partition's final views) was taken
-through detailed route, the ECO stage, fill and GDS and a sign-off run without DRC
-([runs/top_route_eleventh.rst](runs/top_route_eleventh.rst)). Sign-off passes setup
-(+0.8 ps at SS), hold (+2.6 ps at FF) in both modes, electrical, LVS, clocks, routing,
-grid, placement, equivalence and the rest of what it ran, and fails the gate-level
-simulation: every run of the top's bench fails, from random starts on a partition
-assertion that relies on its power-up state, and in test=powerup on an AXI4-Lite
-response in the three cycles after both resets are released together, which the RTL run
-does not show. Its IR item stays a `tool:` row (each partition's current drawn at one
-node). Our own checks on it fail the clock trunk (87.0% on M6 and M7), the clock pins at
-SS (five pins at the clock mux's output and the forwarded clock's port, up to 76.6 ps)
-and flat timing (hold -38.8 ps into two partitions' LLR input registers: the partition's
-fast view asks about 100 ps less hold at those inputs than a session of the partition
-alone at FF does). DRC was not run on it. The flow now puts a buffer at
-the clock mux's output and on the forwarded clock's port and times setup repair with
-scan_en at 0. A twelfth top on that flow, which also kept short trunk nets on the clock
-layers, read setup -4.6 ps at global route (eleventh: -45.5 ps), but six leaf clock
-buffers' inputs over 80 ps there, and its detailed route did not converge in a small
-area of clock buffers and was stopped
-([runs/top_route_twelfth.rst](runs/top_route_twelfth.rst)); the short trunk nets are
-released again. The table gives
-each target of the specification against what the named run measured. Sign-off's figures
-of each full run are kept in `runs/signoff.csv`, which `signoff run --record` writes.
+The top is not signed off, so the design is not signed off. Its fourteenth build (the
+R27 RTL, the tenth partition's views, now written with the extracted parasitics read
+back) was taken from the views through detailed route, the ECO stage, fill and GDS, and
+through a sign-off run of every check but DRC
+([runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst)). Sign-off passes 25 checks there: setup +17.6 ps at SS and
+hold +3.4 ps at FF in both modes, electrical, LVS (wells included), routing, grid,
+equivalence, the RTL match and the gate-level simulation (24 of 24 runs, both
+netlists). It fails the clocks check on port skew, 89.7 ps at SS against 55.6 ps at the
+stream port's register slice, whose clock branch picked up four repeaters and a split at
+global route (a pending row; the eleventh top passed it), and its IR item stays a
+`tool:` row.
+Our own checks pass on it but one: flat timing of both levels' netlists and sign-off's
+parasitics reads setup +6.5 ps at SS and hold +3.4 ps at FF (the eleventh top's
+-38.8 ps of hold into the partitions' LLR inputs is gone, since the views now ask for
+the hold that the partition needs and the top's hold repair met it), every clock pin is
+within 50 ps (worst 41.2 ps at SS), and the clock trunk reads 89.4% on M6 and M7 against
+90%, which stays open. DRC was not run on it: the top's DRC item took most of the third
+top's 3 h 20 min, more than this session had left. Its IR item stays a `tool:` row (each
+partition's current drawn at one node), with our own measurement of the top grid beside
+it. The table gives each target of the specification against what the named run
+measured. Sign-off's figures of each full run are kept in `runs/signoff.csv`, which
+`signoff run --record` writes.
+
+No `make signoff` run from a clean checkout has completed. The stages it runs were run
+here one by one from an empty `build/` (the partition's flow and sign-off, the views, the
+top's flow, the top's sign-off without DRC, our own checks), and their measured times add
+to about 7 hours with the top's DRC: 97 min for the partition's flow, 117 min for the
+views and the top's flow (the partition's 36 min sign-off beside it), about 200 min for
+the top's sign-off with DRC, and about 30 min for our own checks. That is over the six
+hours that the plan allows `make signoff`, and the top's DRC alone, which checks a fifth
+of its 10 um windows, is about 3 hours of it.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
-| bench runs | all pass | 15 of 15 items at each level | `signoff --only design,bench,coverage,mutants` at commit 3f5be40 on both levels |
+| bench runs | all pass | 15 of 15 at each level | sign-off runs of the tenth partition build (commit e347fac) and the fourteenth top (commit e347fac) |
 | line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.2% (`bhs_top`) | same runs |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 28 of 30 and 19 of 20 (`bhs_top`) | same runs |
-| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (about 66,000 synthesized), 87,566 at global route in the eighth build | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 29,946 routed (eleventh build) | [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst) |
-| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +3.3 ps at SS, hold +4.3 ps at FF (eighth build with the ECO's hold swaps) | [runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst) |
-| setup and hold, routed top | 0 | sign-off passes: setup +0.8 ps at SS, hold +2.6 ps at FF, both modes (eleventh build); flat timing of both levels (`checks/flat_timing.py`): setup +0.8 ps, hold -38.8 ps at FF into the LLR input registers of `u_dec1` and `u_dec3`, which the partition's fast view does not show | [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst) |
-| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage of the frozen RTL, commit 6de522f); 53.7% routed in the eighth build, reported beside it | `checks/utilization.py` on the fourth build's scan stage |
-| channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the routed top |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 267 (eleventh build) | `checks/scan_chains.py` |
-| SLVT share | at most 25% of instances | 14.6% (`bhs_dec`, eighth build), 10.5% (`bhs_top`, eleventh build) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition routed (eighth build with the ECO's hold swaps): sign-off's electrical and clock checks pass (data 79.8 ps, register clock pins 37.0 ps at TT), and `checks/clock_transition.py` finds one leaf buffer input at 50.5 ps at SS; top routed (eleventh build): sign-off's electrical check passes, and `checks/clock_transition.py` finds 5 clock pins over 50 ps at SS, worst 76.6 ps at the clock mux's output and its loads, 66.7 ps at the forwarded clock's port (FF worst 38.4 ps) | [runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst), [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst) |
-| global-route overflow | none, none in the central channel | partition 0 (eighth build); top 0 on every layer (ninth build, global route) | [runs/dec_build_eighth.rst](runs/dec_build_eighth.rst), [runs/top_groute_ninth.rst](runs/top_groute_ninth.rst) |
-| routing, DRC, LVS, grid | clean | partition (eighth build with the ECO's hold swaps): sign-off passes routing, DRC (no marker outside the 15 rules that stock blocks break), LVS and grid; top (eleventh build): routing, LVS and grid pass, DRC not run (third build: M7.W.2) | [runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst), [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
-| static IR drop | at most 1% a rail at each level | partition 0.60% (VDD) and 0.48% (VSS), in sign-off's run; top: 3.67% and 4.28% in sign-off's run of the eleventh build, with each partition's current drawn at one node (a `tool:` row), and 0.647% and 0.659% for the top grid alone by `checks/top_ir.py` on the eleventh build with each partition's 144.9 mW spread along its supply pins (with the partition's own drop, 1.25% and 1.14% against the two levels' 2%) | [runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst), [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
-| port skew | at most 5% of the period | partition: 35.2 ps at SS against 55.6 ps, in sign-off's run; top (eleventh build): sign-off's clocks check passes (third build: 60.7 ps at `rpt_credit[0]_reg`) | [runs/dec_build_eighth_eco.rst](runs/dec_build_eighth_eco.rst), [runs/top_route_eleventh.rst](runs/top_route_eleventh.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.1% on M5 and M6 (`bhs_dec`, eighth build), 87.0% on M6 and M7 (`bhs_top`, eleventh build) | `checks/clock_trunk.py` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 27 of 30 and 19 of 20 (`bhs_top`) | same runs |
+| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 86,825 placed in the tenth build | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 14,945 synthesized; 30,208 placed in sign-off's count, hold and repair buffers included (fourteenth build) | [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
+| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +3.5 ps at SS, hold +5.1 ps at FF (tenth build) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) |
+| setup and hold, routed top | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +17.6 ps at SS, hold +3.4 ps at FF (fourteenth build); flat timing of both levels (`checks/flat_timing.py` on sign-off's parasitics): setup +6.5 ps at SS, hold +3.4 ps at FF | [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
+| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 53.5% routed in the tenth build, reported beside it | `checks/utilization.py` on the tenth build |
+| channels between partitions | at most 12 um | 11.952 to 12.024 um | `checks/channels.py` on the fourteenth top |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 267 (fourteenth build) | `checks/scan_chains.py` |
+| SLVT share | at most 25% of instances | 14.7% (`bhs_dec`, tenth build), 10.1% (`bhs_top`, fourteenth build) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition (tenth build): sign-off's electrical and clock checks pass (data 79.3 ps at SS, register clock pins 38.6 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 48.7 ps at SS, 42.7 ps at FF); top (fourteenth build): sign-off's electrical check passes (data 76.2 ps at SS) and its clock slew 37.6 ps at TT, and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 41.2 ps at SS, 37.9 ps at FF) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
+| global-route overflow | none, none in the central channel | partition 0 (tenth build); top 0 on every layer (fourteenth build) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
+| routing, DRC, LVS, grid | clean | partition (tenth build): sign-off passes routing, DRC (no marker outside the 15 rules that stock blocks break), LVS and grid; top (fourteenth build): sign-off passes routing (0 violations, opens or shorts), LVS and grid pass, DRC not run (third build: M7.W.2) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| static IR drop | at most 1% a rail at each level | partition 0.60% (VDD) and 0.48% (VSS), in sign-off's run; top: 3.67% and 4.28% in sign-off's run of the fourteenth build, with each partition's current drawn at one node (a `tool:` row), and 0.620% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` on the fourteenth build with each partition's current spread along its supply pins (with the partition's own drop, 1.22% and 1.10% against the two levels' 2%) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
+| port skew | at most 5% of the period | partition: 35.5 ps at SS against 55.6 ps, in sign-off's run; top (fourteenth build): sign-off's clocks check fails: 89.7 ps at SS against 55.6 ps at `port_beats[6]_reg`, 10 of 363 port registers over (a pending row); `ctl_clk` ports 50.8 ps against 111.1 ps | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.2% on M5 and M6 (`bhs_dec`, tenth build), 89.4% on M6 and M7 (`bhs_top`, fourteenth build) | `checks/clock_trunk.py` |
 | scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance) | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures. One own negative run is a
@@ -169,15 +171,14 @@ survivor stops with "the design is too large", and no formal check of ours was r
   prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
   extrinsics within 5), so the stale value is never used.
 
-What is open: the partition's clock-pin miss of 0.5 ps in our own check; at the top, the
-gate-level simulation (a partition assertion under random starts, and the AXI4-Lite
-response after a joint reset release), the clock trunk share, the five clock pins of the
-clock mux and the forwarded clock's port, the flat-timing hold miss into the partitions'
-LLR input registers, DRC and the IR item (a `tool:` row); the
-top's hand-off; proofs for the eight surviving mutants; and a `make signoff` run from a
-clean checkout. `signoff/pending` lists each with its figure, cause and attempts. Figures
-in this file come from the runs named in the table; the layout pictures are those runs'
-own.
+What is open, all at the top: the port skew at the stream port's register slice (89.7 ps
+at SS against 55.6 ps), the clock trunk share (89.4% against 90%), DRC (not run on the
+fourteenth build), the IR item (a `tool:` row, with our own measurement passing),
+proofs for the eight older surviving mutants and the two-state bench's blindness to the
+new one, and a `make signoff` run from a clean checkout, which by the measured stage
+times takes about 7 hours. `signoff/pending` lists each with its figure, cause and
+attempts. Figures in this file come from the runs named in the table; the layout
+pictures are those runs' own.
 
 ## Layout of the repository
 
