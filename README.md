@@ -210,14 +210,23 @@ repair by threshold-voltage swaps of combinational cells on the extracted wires,
 changes no wire; hold is read in sessions of one corner and one mode) and fill to its
 GDS, and `make
 top-final` builds the routed partition's views and takes the top to its GDS. `make
-signoff` runs both and then `signoff run` on each level and the project's own checks
-(`make own-checks sim-checks`); it takes hours and is not part of CI. `make dec-gpl`
+signoff` runs both and `signoff run` on each level (the partition's beside the top's
+flow), then the project's own checks (`make own-checks sim-checks`), and writes each
+part's wall time to `build/signoff/times.txt`; by the stage times measured in
+[runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) and
+[runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) it takes about 7 hours,
+and it is not part of CI. `make handoff` writes the hand-off views of both levels from
+their final databases into `build/handoff/LEVEL` with a manifest of checksums; it starts
+no flow stage. `make dec-gpl`
 stops the partition after global placement. Every stage writes its
 database under `build/` and reruns when the content of one of its source inputs has
 changed (checksums under `build/stamps`, dated like their source when first made) or a
 database before it is newer. Set
-`THREADS` (default 8) to pin the thread count; runs repeat exactly at a fixed count.
-Memory: the partition's detailed route peaks at about 30 GB and the top's at about 17 GB,
+`THREADS` (default 8) to pin the top's thread count; the partition's stages are pinned
+at 10 threads through detailed route and 8 after (`DEC_THREADS`, `DEC_ECO_THREADS`), the
+counts of its signed-off builds. Runs repeat exactly at a fixed count on one machine; the
+tenth partition build, on a replaced machine, did not repeat the eighth's.
+Memory: the partition's detailed route peaks at about 31 GB and the top's at about 19 GB,
 and a full sign-off run of the top holds 13 to 21 GB for hours (its IR check alone took 21 GB
 on the eleventh top, and a run beside a partition sign-off and an ECO was stopped by the
 kernel's out-of-memory killer); on a machine of 47 GB the
