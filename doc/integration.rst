@@ -542,9 +542,14 @@ write one level.
 The timing models are written without the SDC's driving cell, because
 ``write_timing_model`` would count it into every arc (about 25 ps), and one corner a
 session, because with several corners loaded the fast model gets the slow corner's
-clock-to-output and hides hold misses. The chip adds its own drivers. The models time
-the block from its pins, so flat timing of the chip with the block's netlist and SPEF
-sees paths that the models cannot show (see the open items).
+clock-to-output and hides hold misses. Each session reads the partition's extracted
+parasitics back before it writes the model: without them the eighth partition's fast
+model asked about 100 ps too little hold at the LLR inputs, and the eleventh top met the
+model but missed flat timing by 38.8 ps. The chip adds its own drivers. The models time
+the block from its pins; on the fourteenth top, flat timing of both levels' netlists
+with sign-off's parasitics (``checks/flat_timing.py``) agrees with the top's sign-off on
+the models (hold +3.4 ps at FF on the same path, setup +6.5 ps at SS inside the
+partitions).
 
 The hand-off holds no simulation models of the SRAM macros. The kit ships no usable
 model of the two-port macros, so the project keeps its own models of all five in
