@@ -270,4 +270,5 @@ HOME and the partition's global-route stage running beside it (load average abou
 15 cores), `.ci/run` took 731 s (12 min 11 s) with all nine steps passing: the
 partition flow 594 s, the top's function checks 552 s and the partition's 420 s, the
 bench negatives 220 s (now four breaks), the early partition run 132 s, the early top
-run 73 s, the negatives 20 s, the targets 10 s and the model tests 3 s.
+run 73 s, the negatives 20 s, the targets 10 s and the model tests 3 s. From a clean clone of commit 07a4675, with an empty HOME and nothing else
+running, `.ci/run` took 754 s (12 min 34 s) with all nine steps passing.
