@@ -7,15 +7,16 @@ set corner_role $::env(SIGNOFF_ROLE)
 set_timing_derate -early [expr {1 - $grade(ocv)}]
 set_timing_derate -late [expr {1 + $grade(ocv)}]
 
-# End of life ages late data cells at the slow corner, on top of OCV. Hold sees no ageing.
+# End of life ages the cells of late paths at the slow corner, on top of OCV: data and clock
+# alike, so that a launch clock's ageing is counted along its whole unshared branch; the timer's
+# clock reconvergence pessimism removal (on by default) takes it off at the common point.
 set ageing [expr {$corner_role eq "slow" ? 1 + $grade(end_of_life) : 1}]
-set_timing_derate -late -data -cell_delay [expr {(1 + $grade(ocv)) * $ageing}]
+set_timing_derate -late -cell_delay [expr {(1 + $grade(ocv)) * $ageing}]
 
 # The SRAM views exist at the typical corner only, so they take the wider derate at every corner
 foreach master $sram_masters {
   set_timing_derate -early -cell_delay [expr {1 - $grade(typical_view)}] [get_lib_cells $master]
-  set_timing_derate -late -cell_delay [expr {1 + $grade(typical_view)}] [get_lib_cells $master]
-  set_timing_derate -late -data -cell_delay [expr {(1 + $grade(typical_view)) * $ageing}] [get_lib_cells $master]
+  set_timing_derate -late -cell_delay [expr {(1 + $grade(typical_view)) * $ageing}] [get_lib_cells $master]
 }
 
 # Uncertainty
