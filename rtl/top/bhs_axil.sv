@@ -53,6 +53,7 @@ module bhs_axil (
 
   output logic          clear_request,
   input  logic [2:0]    clear_done,
+  input  logic [2:0]    clear_running,
 
   output logic          window_request,
   output logic [3:0]    window_select,
@@ -223,7 +224,8 @@ module bhs_axil (
   logic        window_failed;
   logic [31:0] window_result;
 
-  assign clear_busy = clear_request | (|clear_done);
+  // A clear cut by a control reset still runs in the core, so it stays busy
+  assign clear_busy = clear_request | (|clear_done) | (|clear_running);
   assign window_acked = |(window_ack & window_select);
 
   // A request starts only once every acknowledge is low. This matters after a

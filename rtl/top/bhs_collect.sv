@@ -4,7 +4,10 @@
 // reports update the histogram record of their wordline and offset, pass reports
 // of layer 11 for codeword 0 at offset 0 update the trajectory word, and every
 // other pass report is dropped. Each update is a whole read-modify-write of one
-// word before the next one starts, so two reports for one word both land.
+// word before the next one starts, so two reports for one word both land. A
+// wordline's record is open from its first final report until it goes to the
+// fitter, and a report for a closed record starts it again from zero, so blocks
+// can reuse wordline numbers.
 module bhs_collect (
   input  logic          clk,
   input  logic          rst_n,
@@ -17,6 +20,7 @@ module bhs_collect (
   input  logic [3:0]    codewords_per_read,
   input  logic          clear_request,
   output logic          clear_done,
+  output logic          clear_running,
   output logic [31:0]   codewords_done,
 
   input  logic          window_request,
@@ -188,6 +192,8 @@ module bhs_collect (
   logic        op_failed;
   logic [2:0]  op_iterations;
   logic [9:0]  op_unsat;
+  logic [31:0] op_wdata;
+  logic        op_open;
   logic [255:0] word;
   logic [31:0] slice;
   logic [31:0] new_slice;
@@ -197,13 +203,28 @@ module bhs_collect (
   logic        window_pending;
   logic        start_window;
   logic        start_report;
+  logic        clear_taken;
+  logic        clear_pending;
 
   assign notify_pending = fit_valid;
   assign window_pending = window_request & window_select & ~window_ack;
-  assign start_window = (step == STEP_IDLE) && !clear_request && window_pending;
-  assign start_report = (step == STEP_IDLE) && !clear_request && !window_pending && report_valid &&
+  assign start_window = (step == STEP_IDLE) && !clear_pending && window_pending;
+  assign start_report = (step == STEP_IDLE) && !clear_pending && !window_pending && report_valid &&
                         !(report_final && notify_pending);
   assign report_take = start_report;
+
+  // Clear taken on. A control reset can drop clear_request after the write was
+  // answered, and the clear must still run whole.
+  always_ff @(posedge clk) begin
+    if (!rst_n || step == STEP_CLEAR) begin
+      clear_taken <= 1'b0;
+    end else if (clear_request && !clear_done) begin
+      clear_taken <= 1'b1;
+    end
+  end
+
+  assign clear_pending = clear_taken | (clear_request & ~clear_done);
+  assign clear_running = clear_taken | (step == STEP_CLEAR);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,7 +246,7 @@ module bhs_collect (
       end
       unique case (step)
         STEP_IDLE: begin
-          if (clear_request && !clear_done) begin
+          if (clear_pending) begin
             clear_address <= '0;
             step <= STEP_CLEAR;
           end else if (start_window) begin
@@ -243,7 +264,7 @@ module bhs_collect (
         STEP_EXTRACT: step <= STEP_MODIFY;
         STEP_MODIFY: begin
           if (op_window && !op_write) begin
-            window_ack <= 1'b1;
+            window_ack <= window_request;
             step <= STEP_IDLE;
           end else begin
             hist_ce <= op_hist;
@@ -255,7 +276,7 @@ module bhs_collect (
         end
         STEP_WRITE: begin
           if (op_window) begin
-            window_ack <= 1'b1;
+            window_ack <= window_request;
           end
           step <= (op_hist && !op_window) ? STEP_CHECK : STEP_IDLE;
         end
@@ -288,6 +309,7 @@ module bhs_collect (
       op_window <= 1'b1;
       op_write <= window_write;
       op_slice <= window_address[13] ? {2'd0, window_address[2]} : window_address[4:2];
+      op_wdata <= window_wdata;
     end else if (start_report) begin
       op_hist <= report_final;
       op_window <= 1'b0;
@@ -338,6 +360,9 @@ module bhs_collect (
         if (op_hist) begin
           word[255:64] <= hist_rdata[255:64];
         end
+        if (op_hist && !op_window && !op_open) begin
+          word <= '0;
+        end
       end
       STEP_EXTRACT: begin
         slice <= word[32*op_slice +: 32];
@@ -378,9 +403,29 @@ module bhs_collect (
   end
 
   always_comb begin
-    new_slice = window_wdata;
+    new_slice = op_wdata;
     if (!op_window) begin
       new_slice = {5'd0, iterations_next, failed_next, done_next, sum_next};
+    end
+  end
+
+  // Open records, one flag a wordline
+  logic [255:0] record_open;
+  logic         record_close;
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_READ) begin
+      op_open <= record_open[hist_addr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || step == STEP_CLEAR) begin
+      record_open <= '0;
+    end else if (step == STEP_WRITE && op_hist && !op_window) begin
+      record_open[hist_addr] <= 1'b1;
+    end else if (record_close) begin
+      record_open[hist_addr] <= 1'b0;
     end
   end
 
@@ -400,12 +445,14 @@ module bhs_collect (
     end
   end
 
+  assign record_close = (step == STEP_CHECK) && reached && all_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fit_valid <= 1'b0;
     end else if (step == STEP_CLEAR) begin
       fit_valid <= 1'b0;
-    end else if (step == STEP_CHECK && reached && all_done) begin
+    end else if (record_close) begin
       fit_valid <= 1'b1;
     end else if (fit_ready) begin
       fit_valid <= 1'b0;

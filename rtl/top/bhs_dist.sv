@@ -349,7 +349,9 @@ module bhs_dist (
   assign param_stale = (max_iterations != iterations_sent);
   assign hold_next = window_table | param_stale;
   assign decoders_quiet = (&has_credit) & (&ready_seen) & ~data_accept;
-  assign issue_table = table_pending & decoders_quiet & ~cfg_valid;
+  // The request must still stand in the issuing cycle: a control reset takes it
+  // away and switches window_address to the read address.
+  assign issue_table = window_table & table_pending & decoders_quiet & ~cfg_valid;
   assign issue_param = ~table_pending & param_stale & decoders_quiet & ~cfg_valid;
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module bhs_fit (
   input  logic [8:0]    wordlines_per_block,
   input  logic          clear_request,
   output logic          clear_done,
+  output logic          clear_running,
 
   input  logic          window_request,
   input  logic          window_select,
@@ -151,13 +152,14 @@ module bhs_fit (
   end
 
   // Sequence of one fit
+  logic       clear_pending;
   logic [8:0] wordlines_fitted;
   logic       block_last;
 
   assign block_last = (wordlines_fitted + 9'd1 == wordlines_per_block);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear_request) begin
+    if (!rst_n || clear_request || clear_pending) begin
       fit_step <= FIT_IDLE;
       store_request <= 1'b0;
       rank_valid <= 1'b0;
@@ -231,11 +233,36 @@ module bhs_fit (
   logic [63:0] memory_word;
   logic        window_pending;
   logic        window_half;
+  logic        window_writing;
+  logic [31:0] window_value;
   logic [7:0]  clear_address;
+  logic        clear_taken;
 
   assign window_pending = window_request & window_select & ~window_ack;
-  assign window_half = window_address[2];
-  assign store_done = (mem_step == MEM_IDLE) && !clear_request && !window_pending && store_request;
+  assign store_done = (mem_step == MEM_IDLE) && !clear_pending && !window_pending && store_request;
+
+  // Clear taken on. A control reset can drop clear_request after the write was
+  // answered, and the clear must still run whole.
+  always_ff @(posedge clk) begin
+    if (!rst_n || mem_step == MEM_CLEAR) begin
+      clear_taken <= 1'b0;
+    end else if (clear_request && !clear_done) begin
+      clear_taken <= 1'b1;
+    end
+  end
+
+  assign clear_pending = clear_taken | (clear_request & ~clear_done);
+  assign clear_running = clear_taken | (mem_step == MEM_CLEAR);
+
+  // Window access held from its start, since a control reset can change the
+  // request's address and kind under way
+  always_ff @(posedge clk) begin
+    if (mem_step == MEM_IDLE && !clear_pending && window_pending) begin
+      window_half <= window_address[2];
+      window_writing <= window_write;
+      window_value <= window_wdata;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,7 +280,7 @@ module bhs_fit (
       end
       unique case (mem_step)
         MEM_IDLE: begin
-          if (clear_request && !clear_done) begin
+          if (clear_pending) begin
             clear_address <= '0;
             mem_step <= MEM_CLEAR;
           end else if (window_pending) begin
@@ -266,17 +293,17 @@ module bhs_fit (
         end
         MEM_READ: mem_step <= MEM_CAPTURE;
         MEM_CAPTURE: begin
-          if (window_write) begin
+          if (window_writing) begin
             mem_step <= MEM_MERGE;
           end else begin
-            window_ack <= 1'b1;
+            window_ack <= window_request;
             mem_step <= MEM_IDLE;
           end
         end
         MEM_MERGE: begin
           shift_ce <= 1'b1;
           shift_we <= 1'b1;
-          window_ack <= 1'b1;
+          window_ack <= window_request;
           mem_step <= MEM_IDLE;
         end
         MEM_CLEAR: begin
@@ -301,7 +328,7 @@ module bhs_fit (
   always_ff @(posedge clk) begin
     unique case (mem_step)
       MEM_IDLE: begin
-        if (window_pending) begin
+        if (!clear_pending && window_pending) begin
           shift_addr <= window_address[10:3];
         end else if (store_request) begin
           shift_addr <= rank_wordline;
@@ -314,9 +341,9 @@ module bhs_fit (
       end
       MEM_MERGE: begin
         if (window_half) begin
-          memory_word[63:32] <= window_wdata;
+          memory_word[63:32] <= window_value;
         end else begin
-          memory_word[31:0] <= window_wdata;
+          memory_word[31:0] <= window_value;
         end
       end
       MEM_CLEAR: begin

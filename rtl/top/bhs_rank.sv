@@ -24,6 +24,7 @@ module bhs_rank (
   input  logic [31:0]   refresh_threshold,
   input  logic          clear_request,
   output logic          clear_done,
+  output logic          clear_running,
   output logic [31:0]   blocks_done,
   output logic          block_open,
 
@@ -53,12 +54,27 @@ module bhs_rank (
   logic        accept;
   logic        report_accept;
   logic        clear_now;
+  logic        clear_taken;
+  logic        clear_pending;
   logic        reading;
 
-  assign in_ready = (rank_step == RANK_ACCUMULATE) & ~clear_request & ~reading;
+  assign in_ready = (rank_step == RANK_ACCUMULATE) & ~clear_pending & ~reading;
   assign accept = in_valid & in_ready;
   assign report_accept = m_axis_rpt_tvalid & m_axis_rpt_tready;
-  assign clear_now = (rank_step == RANK_ACCUMULATE) & clear_request & ~reading;
+  assign clear_now = (rank_step == RANK_ACCUMULATE) & clear_pending & ~reading;
+
+  // Clear taken on. It can wait long for a report to leave, and a control reset
+  // can drop clear_request meanwhile, after the write was answered.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_now) begin
+      clear_taken <= 1'b0;
+    end else if (clear_request && !clear_done) begin
+      clear_taken <= 1'b1;
+    end
+  end
+
+  assign clear_pending = clear_taken | (clear_request & ~clear_done);
+  assign clear_running = clear_taken;
 
   // Block accumulators
   logic [31:0] score;
@@ -267,6 +283,8 @@ module bhs_rank (
       end
       if (!reading && window_pending && rank_step != RANK_FIND && rank_step != RANK_APPLY && !accept) begin
         reading <= 1'b1;
+      end else if (reading && !window_request) begin
+        reading <= 1'b0;
       end else if (reading && !look && (head_read || steps == 4'd15)) begin
         reading <= 1'b0;
         window_ack <= 1'b1;
@@ -310,8 +328,8 @@ module bhs_rank (
       unique case (rank_step)
         RANK_ACCUMULATE: begin
           if (clear_now) begin
-            clear_done <= 1'b1;
-            rank_step <= RANK_CLEARED;
+            clear_done <= clear_request;
+            rank_step <= clear_request ? RANK_CLEARED : RANK_ACCUMULATE;
           end else if (accept && in_last) begin
             rank_step <= RANK_FIND;
           end

@@ -126,6 +126,7 @@ module bhs_top (
   logic [383:0] llr_table;
   logic         clear_request;
   logic [2:0]   clear_done;
+  logic [2:0]   clear_running;
   logic         window_request;
   logic [3:0]   window_select;
   logic         window_write;
@@ -177,6 +178,7 @@ module bhs_top (
     .llr_table(llr_table),
     .clear_request(clear_request),
     .clear_done(clear_done),
+    .clear_running(clear_running),
     .window_request(window_request),
     .window_select(window_select),
     .window_write(window_write),
@@ -437,6 +439,7 @@ module bhs_top (
     .codewords_per_read(active_codewords_per_read),
     .clear_request(clear_request),
     .clear_done(clear_done[0]),
+    .clear_running(clear_running[0]),
     .codewords_done(codewords_done),
     .window_request(window_request),
     .window_select(window_select[1]),
@@ -508,6 +511,7 @@ module bhs_top (
     .wordlines_per_block(active_wordlines_per_block),
     .clear_request(clear_request),
     .clear_done(clear_done[1]),
+    .clear_running(clear_running[1]),
     .window_request(window_request),
     .window_select(window_select[2]),
     .window_write(window_write),
@@ -564,6 +568,7 @@ module bhs_top (
     .refresh_threshold(active_refresh_threshold),
     .clear_request(clear_request),
     .clear_done(clear_done[2]),
+    .clear_running(clear_running[2]),
     .blocks_done(blocks_done),
     .block_open(rank_open),
     .window_request(window_request),
