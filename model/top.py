@@ -154,6 +154,14 @@ class BlockWaits(Exception):
 class Statistics:
     """State of the collector, fitter and ranker after a clear, fed with report words.
 
+    A wordline's record belongs to the block of its first final report. The
+    first final report of a later block clears its eight offsets before it is
+    added, so a wordline used again by a later block holds that block's reports
+    alone, while an extra report within the block adds to the record and starts
+    no second fit. A block ends when its wordlines_per_block-th wordline is
+    fitted. The fitted-shift word keeps the previous fit until the new one.
+    Construction (a clear or a core reset) leaves no record in the block.
+
     Wordlines are fitted in the order their last final report arrives, and a
     block closes when its wordlines_per_block wordlines have been fitted. The
     four settings fields are the registers. A block uses the values sampled by
@@ -171,7 +179,7 @@ class Statistics:
     histogram: dict = field(default_factory=dict)
     trajectory: dict = field(default_factory=dict)
     fitted: dict = field(default_factory=dict)
-    outstanding: dict = field(default_factory=dict)
+    current_records: set = field(default_factory=set)
     ranked: RankedList = field(default_factory=RankedList)
     block: Block = field(default_factory=Block)
     block_reports: list = field(default_factory=list)
@@ -219,15 +227,18 @@ class Statistics:
                 old = self.trajectory.get(wordline, [0, 0, 0, 0])
                 self.trajectory[wordline] = trajectory_update(old, fields["iteration"], fields["unsat"])
             return
-        records = self.records(wordline)
+        if wordline not in self.current_records:
+            self.histogram[wordline] = [Record() for _ in range(OFFSETS)]
+            self.current_records.add(wordline)
+        records = self.histogram[wordline]
         records[offset] = histogram_update(records[offset], fields["status"],
                                            fields["iterations"], fields["corrected"])
         self.codewords_done += 1
         self.in_flight = max(self.in_flight - 1, 0)
-        count = self.outstanding.get(wordline, 0) + 1
-        self.outstanding[wordline] = count
-        if count == OFFSETS * self.active.codewords_per_read:
-            self.outstanding[wordline] = 0
+
+        # offset reaching its count completes the wordline
+        wanted = self.active.codewords_per_read
+        if records[offset].done == wanted and all(r.done >= wanted for r in records):
             self._fit(wordline)
 
     def _fit(self, wordline):
@@ -244,6 +255,7 @@ class Statistics:
             block.worst_error = error
             block.worst_shift = result.shift
         if block.fitted == self.active.wordlines_per_block:
+            self.current_records.clear()
             self._close_block()
 
     def _close_block(self):

@@ -5,9 +5,10 @@
 // of layer 11 for codeword 0 at offset 0 update the trajectory word, and every
 // other pass report is dropped. Each update is a whole read-modify-write of one
 // word before the next one starts, so two reports for one word both land. A
-// wordline's record is open from its first final report until it goes to the
-// fitter, and a report for a closed record starts it again from zero, so blocks
-// can reuse wordline numbers.
+// wordline's record belongs to the block of its first final report, and the
+// first report of a later block starts it again from zero, so blocks can reuse
+// wordline numbers. A block ends here when its WL_PER_BLOCK-th wordline goes to
+// the fitter.
 module bhs_collect (
   input  logic          clk,
   input  logic          rst_n,
@@ -18,6 +19,7 @@ module bhs_collect (
   output logic [3:0]    rpt_credit,
 
   input  logic [3:0]    codewords_per_read,
+  input  logic [8:0]    wordlines_per_block,
   input  logic          clear_request,
   output logic          clear_done,
   output logic          clear_running,
@@ -193,7 +195,7 @@ module bhs_collect (
   logic [2:0]  op_iterations;
   logic [9:0]  op_unsat;
   logic [31:0] op_wdata;
-  logic        op_open;
+  logic        op_current;
   logic [255:0] word;
   logic [31:0] slice;
   logic [31:0] new_slice;
@@ -360,7 +362,7 @@ module bhs_collect (
         if (op_hist) begin
           word[255:64] <= hist_rdata[255:64];
         end
-        if (op_hist && !op_window && !op_open) begin
+        if (op_hist && !op_window && !op_current) begin
           word <= '0;
         end
       end
@@ -409,23 +411,34 @@ module bhs_collect (
     end
   end
 
-  // Open records, one flag a wordline
-  logic [255:0] record_open;
+  // Records of the current block, one flag a wordline. A window write counts as
+  // the block's own, so firmware can preset a record that reports complete.
+  logic [255:0] record_current;
   logic         record_close;
+  logic [8:0]   wordlines_sent;
+  logic         block_end;
+
+  assign block_end = record_close && (wordlines_sent + 9'd1 == wordlines_per_block);
 
   always_ff @(posedge clk) begin
     if (step == STEP_READ) begin
-      op_open <= record_open[hist_addr];
+      op_current <= record_current[hist_addr];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || step == STEP_CLEAR) begin
-      record_open <= '0;
-    end else if (step == STEP_WRITE && op_hist && !op_window) begin
-      record_open[hist_addr] <= 1'b1;
+    if (!rst_n || step == STEP_CLEAR || block_end) begin
+      record_current <= '0;
+    end else if (step == STEP_WRITE && op_hist && op_write) begin
+      record_current[hist_addr] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || step == STEP_CLEAR || block_end) begin
+      wordlines_sent <= '0;
     end else if (record_close) begin
-      record_open[hist_addr] <= 1'b0;
+      wordlines_sent <= wordlines_sent + 9'd1;
     end
   end
 

@@ -437,6 +437,7 @@ module bhs_top (
     .rpt_last(rpt_last),
     .rpt_credit(rpt_credit),
     .codewords_per_read(active_codewords_per_read),
+    .wordlines_per_block(active_wordlines_per_block),
     .clear_request(clear_request),
     .clear_done(clear_done[0]),
     .clear_running(clear_running[0]),

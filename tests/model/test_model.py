@@ -407,3 +407,46 @@ def test_block_settings_sampled_at_first_beat():
     with pytest.raises(top.BlockWaits):
         stats.start_codeword()
     assert len(stats.block_reports) == 1 and stats.active.block_number == 8
+
+
+def final_reports(stats, wordline, corrected, offsets=range(top.OFFSETS)):
+    """One codeword a read at each offset, taken and then reported."""
+    for offset in offsets:
+        stats.start_codeword()
+        tag = top.make_tag(wordline, offset, 0)
+        stats.take(decoder.final_word(tag, decoder.STATUS_SUCCESS, 1 + offset % 3,
+                                      corrected + 2 * abs(offset - 5), 0))
+
+
+def reported_records(corrected, offsets=range(top.OFFSETS)):
+    return [top.Record(corrected + 2 * abs(o - 5), 1, 0, 1 + o % 3) if o in offsets else top.Record()
+            for o in range(top.OFFSETS)]
+
+
+def histogram_value(records):
+    return sum(r.word() << (32 * o) for o, r in enumerate(records))
+
+
+@pytest.mark.parametrize("settings_write", [True, False], ids=["block_8", "no_settings_write"])
+def test_wordline_used_again_starts_its_record_again(settings_write):
+    stats = top.Statistics(1, 1, 7, 0x10000)
+    final_reports(stats, 174, 40)
+    first_fit = top.fit(reported_records(40))
+    assert stats.fitted_word(174) == first_fit.word()
+
+    # first report of the next block alone, fit kept
+    if settings_write:
+        stats.write_settings(block_number=8)
+    final_reports(stats, 174, 25, [0])
+    assert stats.histogram_word(174) == histogram_value(reported_records(25, [0]))
+    assert stats.fitted_word(174) == first_fit.word()
+
+    final_reports(stats, 174, 25, range(1, top.OFFSETS))
+    records = reported_records(25)
+    assert stats.histogram_word(174) == histogram_value(records)
+    assert stats.fitted_word(174) == top.fit(records).word()
+    assert stats.blocks_done == 2 and stats.codewords_done == 16
+    numbers = [pair[0] >> 48 for pair in stats.block_reports]
+    assert numbers == ([7, 8] if settings_write else [7, 7])
+    assert [(pair[0] >> 16) & 0xFFFFFFFF for pair in stats.block_reports] == [40, 25]
+    assert all(pair[1] >> 56 == 174 and (pair[1] >> 41) & 0x1FF == 1 for pair in stats.block_reports)
