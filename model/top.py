@@ -159,7 +159,9 @@ class Statistics:
     added, so a wordline used again by a later block holds that block's reports
     alone, while an extra report within the block adds to the record and starts
     no second fit. A block ends when its wordlines_per_block-th wordline is
-    fitted. The fitted-shift word keeps the previous fit until the new one.
+    fitted, and its fitted wordlines then leave it, while a record that the next
+    block's first reports started stays. The fitted-shift word keeps the previous
+    fit until the new one.
     Construction (a clear or a core reset) leaves no record in the block.
 
     Wordlines are fitted in the order their last final report arrives, and a
@@ -180,6 +182,7 @@ class Statistics:
     trajectory: dict = field(default_factory=dict)
     fitted: dict = field(default_factory=dict)
     current_records: set = field(default_factory=set)
+    fitted_records: set = field(default_factory=set)
     ranked: RankedList = field(default_factory=RankedList)
     block: Block = field(default_factory=Block)
     block_reports: list = field(default_factory=list)
@@ -242,6 +245,7 @@ class Statistics:
             self._fit(wordline)
 
     def _fit(self, wordline):
+        self.fitted_records.add(wordline)
         result = fit(self.records(wordline))
         self.fitted[wordline] = result
         block = self.block
@@ -255,7 +259,8 @@ class Statistics:
             block.worst_error = error
             block.worst_shift = result.shift
         if block.fitted == self.active.wordlines_per_block:
-            self.current_records.clear()
+            self.current_records -= self.fitted_records
+            self.fitted_records.clear()
             self._close_block()
 
     def _close_block(self):

@@ -8,7 +8,7 @@
 // wordline's record belongs to the block of its first final report, and the
 // first report of a later block starts it again from zero, so blocks can reuse
 // wordline numbers. A block ends here when its WL_PER_BLOCK-th wordline goes to
-// the fitter.
+// the fitter, and its fitted wordlines then leave it.
 module bhs_collect (
   input  logic          clk,
   input  logic          rst_n,
@@ -411,9 +411,12 @@ module bhs_collect (
     end
   end
 
-  // Records of the current block, one flag a wordline. A window write counts as
-  // the block's own, so firmware can preset a record that reports complete.
+  // Records of the current blocks, two flags a wordline. A window write counts as
+  // the block's own, so firmware can preset a record that reports complete. At a
+  // block's end only its fitted wordlines leave, since the next block's first
+  // reports can already have arrived when no settings write separates them.
   logic [255:0] record_current;
+  logic [255:0] record_fitted;
   logic         record_close;
   logic [8:0]   wordlines_sent;
   logic         block_end;
@@ -427,10 +430,20 @@ module bhs_collect (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || step == STEP_CLEAR || block_end) begin
+    if (!rst_n || step == STEP_CLEAR) begin
       record_current <= '0;
+    end else if (block_end) begin
+      record_current <= record_current & ~record_fitted & ~(256'd1 << hist_addr);
     end else if (step == STEP_WRITE && op_hist && op_write) begin
       record_current[hist_addr] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || step == STEP_CLEAR || block_end) begin
+      record_fitted <= '0;
+    end else if (record_close) begin
+      record_fitted[hist_addr] <= 1'b1;
     end
   end
 
