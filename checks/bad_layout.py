@@ -34,12 +34,13 @@ if case == "utilization":
     block.setCoreArea(odb.Rect(x1, y1, x1 + int(core.dx() * side), y1 + int(core.dy() * side)))
 
 elif case == "channels":
-    # u_dec1 moved 1 um east
+    # u_dec1 moved east until its channel to u_dec0 is 12.05 um, 50 nm over the target
     inst = block.findInst("u_dec1")
     status = inst.getPlacementStatus()
     inst.setPlacementStatus("PLACED")
     x, y = inst.getLocation()
-    inst.setLocation(x + dbu, y)
+    width = inst.getBBox().xMin() - block.findInst("u_dec0").getBBox().xMax()
+    inst.setLocation(x + round(12.05 * dbu) - width, y)
     inst.setPlacementStatus(status)
 
 elif case == "slvt":

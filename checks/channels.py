@@ -59,19 +59,15 @@ def check_channels(check):
     notch = (min(notch_x, corner_x), min(notch_y, corner_y), max(notch_x, corner_x), max(notch_y, corner_y))
     channels.append((f"{north[1]} to the notch", *gap(boxes[north[1]], notch)))
 
-    # The array sits on the site grid across and on the rows upward
-    rows = block.getRows()
-    if not rows:
-        check.fail("no rows to take the placement grid from")
-    site = rows[0].getSite()
-    tolerance = {"x": um(site.getWidth()), "y": um(site.getHeight()), "xy": 0.0}
+    # At most the target, and at most the allowance below it
+    low = targets.CHANNEL_UM - targets.CHANNEL_ALLOWANCE_UM
     wrong = []
     for name, width, axis in channels:
-        ok = abs(width - targets.CHANNEL_UM) <= tolerance[axis]
+        ok = low - 1e-6 <= width <= targets.CHANNEL_UM + 1e-6
         check.detail(f"{name}: {width:.3f} um across {axis} ({'ok' if ok else 'off'})")
         if not ok:
             wrong.append(name)
-    check.detail(f"target {targets.CHANNEL_UM} um to within a site across and a row upward")
+    check.detail(f"target {low:.1f} to {targets.CHANNEL_UM:.1f} um")
     widths = [width for _, width, _ in channels]
     check.finish(not wrong, f"{min(widths):.3f}..{max(widths):.3f} um, {len(wrong)} of {len(channels)} channels off")
 

@@ -10,7 +10,8 @@ set cases tests/cases/phys_mini
 set views [file dirname $out]/views
 set ::env(DESIGN) bhs_$level
 set ::env(VIEWS) $views
-set channel 12.0
+# Channels aimed 60 nm inside 12 um, since place_macro moves a block by up to a track
+set channel 11.94
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }

@@ -6,6 +6,7 @@ PARTITION_LAYERS = ("M1", "M6")
 
 # Floorplan, Top: channels between the partitions and to the notch, routing and power layers
 CHANNEL_UM = 12.0
+CHANNEL_ALLOWANCE_UM = 0.3
 TOP_LAYERS = ("M1", "M7")
 POWER_LAYERS = ("M8", "M9")
 

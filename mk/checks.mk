@@ -175,7 +175,7 @@ own-checks-negative: $(PHYS_MINI)/dec/final.odb $(PHYS_MINI)/top/final.odb \
 	@$(call phys_expect_fail,$(CHECK_PYTHON) checks/utilization.py -- $(PHYS_MINI)/bad/dec_utilization.odb,utilization_bad,CHECK utilization FAIL)
 	@$(call phys_expect_fail,$(CHECK_PYTHON) checks/utilization.py -- $(PHYS_MINI)/bad/absent.odb,utilization_absent,FAIL no database)
 	@$(call phys_expect_pass,$(CHECK_PYTHON) checks/channels.py -- $(PHYS_MINI)/top/final.odb,channels_good)
-	@$(call phys_expect_fail,$(CHECK_PYTHON) checks/channels.py -- $(PHYS_MINI)/bad/top_channels.odb,channels_bad,u_dec0 to u_dec1: 13\.0[0-9]* um across x (off))
+	@$(call phys_expect_fail,$(CHECK_PYTHON) checks/channels.py -- $(PHYS_MINI)/bad/top_channels.odb,channels_bad,u_dec0 to u_dec1: 12\.050 um across x (off))
 	@$(call phys_expect_pass,$(CHECK_PYTHON) checks/slvt_share.py -- $(PHYS_MINI)/dec/final.odb,slvt_good)
 	@$(call phys_expect_fail,$(CHECK_PYTHON) checks/slvt_share.py -- $(PHYS_MINI)/bad/dec_slvt.odb,slvt_bad,CHECK slvt_share FAIL)
 	@$(call phys_expect_pass,$(CHECK_PYTHON) checks/scan_chains.py -- $(PHYS_MINI)/dec/final.odb --chains 2,chains_dec_good)

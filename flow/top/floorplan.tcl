@@ -31,6 +31,8 @@ set site_width [$site getWidth]
 set row_height [$site getHeight]
 proc snap_x {value} { return [expr {round(double($value) / $::site_width) * $::site_width}] }
 proc snap_y {value} { return [expr {round(double($value) / $::row_height) * $::row_height}] }
+proc floor_x {value} { return [expr {int(floor(double($value) / $::site_width)) * $::site_width}] }
+proc floor_y {value} { return [expr {int(floor(double($value) / $::row_height)) * $::row_height}] }
 
 set dec_master [$db findMaster bhs_dec]
 set dec_width [$dec_master getWidth]
@@ -38,9 +40,13 @@ set dec_height [$dec_master getHeight]
 set channel [dbu 12]
 
 # The partitions sit against the core edge on the west, so the west leg holds two partitions
-# and two channels, and is 60% of a 1.6:1 box
+# and two channels, and is 60% of a 1.6:1 box. place_macro moves a partition by up to a
+# track to align its pins, so the channels across are aimed 60 nm inside 12 um and the rows
+# upward are rounded down. The placed channels are checked below.
+set channel_aim [expr {$channel - [dbu 0.06]}]
 set core_margin [snap_x [dbu 2.16]]
-set notch_x [snap_x [expr {$core_margin + 2 * $dec_width + 2 * $channel}]]
+set east_column [expr {$core_margin + $dec_width + $channel_aim}]
+set notch_x [floor_x [expr {$east_column + $dec_width + $channel_aim}]]
 set die_width [snap_x [expr {$notch_x / 0.6}]]
 set die_height [snap_y [expr {$die_width / 1.6}]]
 set notch_y [snap_y [expr {0.6 * $die_height}]]
@@ -49,6 +55,7 @@ if {$die_height < $array_height + 2 * [dbu 10]} {
   error "the partition array ([um $array_height] um) leaves under 10 um at the north and south edges"
 }
 set south_margin [snap_y [expr {($die_height - $array_height) / 2}]]
+set north_row [expr {$south_margin + [floor_y [expr {$dec_height + $channel}]]}]
 puts [format "die %.3f x %.3f um, notch from (%.3f, %.3f)" \
   [um $die_width] [um $die_height] [um $notch_x] [um $notch_y]]
 
@@ -71,9 +78,7 @@ source $grade(tracks)
 # A 2 x 2 array mirrored so that every interface edge faces the central channel and every
 # clock pin lies at the array's centre
 set west_column $core_margin
-set east_column [expr {$core_margin + $dec_width + $channel}]
 set south_row $south_margin
-set north_row [expr {$south_margin + $dec_height + $channel}]
 set partition_sites [dict create \
   u_dec0 [list $west_column $south_row R0] \
   u_dec1 [list $east_column $south_row MY] \
@@ -89,6 +94,21 @@ if {[lsort $partitions] ne [lsort [dict keys $partition_sites]]} {
 dict for {name spot} $partition_sites {
   lassign $spot x y orientation
   place_macro -macro_name $name -location [list [um $x] [um $y]] -orientation $orientation
+}
+
+# Placed channels: at most 12 um, and at most 0.3 um narrower
+proc partition_box {name} { return [[[$::block findInst $name] getBBox] getBox] }
+set channel_gaps [list \
+  "u_dec0 to u_dec1" [expr {[[partition_box u_dec1] xMin] - [[partition_box u_dec0] xMax]}] \
+  "u_dec2 to u_dec3" [expr {[[partition_box u_dec3] xMin] - [[partition_box u_dec2] xMax]}] \
+  "u_dec0 to u_dec2" [expr {[[partition_box u_dec2] yMin] - [[partition_box u_dec0] yMax]}] \
+  "u_dec1 to u_dec3" [expr {[[partition_box u_dec3] yMin] - [[partition_box u_dec1] yMax]}] \
+  "u_dec3 to the notch" [expr {$notch_x - [[partition_box u_dec3] xMax]}]]
+foreach {name gap} $channel_gaps {
+  puts [format "channel %s: %.3f um" $name [um $gap]]
+  if {$gap > $channel || $gap < $channel - [dbu 0.3]} {
+    error "channel $name is [um $gap] um, outside 11.7 to 12 um"
+  }
 }
 
 # SRAMs
