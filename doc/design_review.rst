@@ -118,11 +118,13 @@ shows the result. "Planned" means the run does not exist yet.
      - Ageing only the late data cells missed the ageing of the launch clock in setup,
        up to 12 ps on a 300 ps unshared launch branch.
      - moderate
-     - The slow-corner setup uncertainty is 42 ps, which covers 4% of the largest
-       unshared launch latency. Hold sees no ageing.
-     - Flat timing of both routed levels (``checks/flat_timing.py``, *bhs_top: third
-       build, detailed route, GDS and sign-off*): its SS report carries the 42 ps setup
-       uncertainty, with the derates of ``constraints/bhs_grade.sdc``
+     - The end-of-life derate ages the cells of late clock paths as well as data at
+       SS, with clock reconvergence pessimism removal at the common point, so a
+       launch branch is aged over its whole unshared length (about 546 ps from the
+       top into the partitions, where the 12 ps of a 300 ps branch fell short). The
+       setup uncertainty is 30 ps at every corner.
+     - Flat timing of both routed levels (``checks/flat_timing.py``) with the derates
+       of ``constraints/bhs_grade.sdc``, FIGURE-PENDING
    * - R9
      - About five hold buffers on each of 2,782 SRAM inputs would have added 8,500 to
        13,900 cells a partition and 140 ps to each input path. The posterior address

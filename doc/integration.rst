@@ -129,7 +129,7 @@ Inside the block the stream passes a register slice of two entries before the
 distributor, and ``s_axis_soft_tready`` comes straight from a register. ``tdata``,
 ``tuser`` and ``tlast`` reach the slice's registers through at most one cell, and
 ``tvalid`` through at most three, with no logic steered by a pin (*Lengthwise-BHS
-specification*, section *Stream ports*). So the 679 ps that the budget leaves inside
+specification*, section *Stream ports*). So the 691 ps that the budget leaves inside
 the block at SS cover little more than the wire. Before the slice, ``tvalid`` and
 ``tlast`` drove the distributor's acceptance, framing check and beat count directly,
 and on the fifth top at global route the worst setup path of the functional mode ran
@@ -219,8 +219,10 @@ hold on it.
        alone keeps the core decoding what it holds
    * - ports after a reset
      - they stop within 10 ``clk`` cycles of the pin falling and resume within 10 of it
-       rising. Stream enable is 0 after a control reset, so no stream moves until
-       firmware sets it
+       rising. With MAX_ITER other than 4, the soft-data port takes a first beat
+       offered from before the release 11 cycles after ``rst_n`` rises (9 with
+       MAX_ITER 4), because MAX_ITER is sent to the decoders first. Stream enable is
+       0 after a control reset, so no stream moves until firmware sets it
 
 What each port does during either reset is given in *Lengthwise-BHS interfaces*,
 section *Resets*.
@@ -251,15 +253,15 @@ chip's timer sees these budgets against the clock at the block's pins.
    * - ``s_axis_soft_*``
      - ``clk``
      - 390 ps
-     - 679 ps
+     - 691 ps
    * - ``m_axis_rpt_*``
      - ``clk``
      - 555 ps
-     - 514 ps
+     - 526 ps
    * - ``s_axil_*``
      - ``s_axil_aclk``
      - 1,000 ps
-     - 1,180 ps of the 2,222 ps period
+     - 1,192 ps of the 2,222 ps period
    * - ``scan_*``
      - ``clk``
      - 30% of the period (3 ns in shift)
@@ -460,14 +462,16 @@ register behind a clock gate unclocked in shift mode.
    * - on-chip variation, cells and nets
      - 5% early and late, at every corner
    * - end of life
-     - 4% on late data cells at SS only, multiplied onto the OCV (late data derate
-       1.092). Hold sees no ageing
+     - 4% on the cells of late paths, clock and data, at SS only, multiplied onto the
+       OCV (late derate 1.092), with clock reconvergence pessimism removal at the
+       common point. At SS the capture clock of a hold check is therefore aged too,
+       more pessimistic than the requirement's hold without ageing. Hold at FF sees
+       no ageing
    * - SRAMs (views at TT only)
-     - 10% early and late at every corner, with the end-of-life factor on late data at
+     - 10% early and late at every corner, with the end-of-life factor on late paths at
        SS (1.144)
    * - setup uncertainty
-     - 42 ps at SS (30 ps plus 4% of a 300 ps unshared launch branch), 30 ps at TT and
-       FF
+     - 30 ps at every corner
    * - hold uncertainty
      - 10 ps
    * - transition limits
@@ -491,9 +495,8 @@ build/grade/grade.tcl``, then, in each timing session, set the environment varia
 ``constraints/bhs_grade.sdc`` after the clocks are created, from the folder that holds
 ``build/grade``, since the SDC reads the grade by that relative path. The mended
 sequential libraries that the grade lists should be read in place of the kit's. Note
-that the end-of-life derate and the 42 ps apply at SS alone. The grade SDC takes one
-corner's values, so we time one corner a session, as the flow's reports and the
-hand-off do.
+that the end-of-life derate applies at SS alone. The grade SDC takes one corner's
+values, so we time one corner a session, as the flow's reports and the hand-off do.
 
 
 Hand-off files

@@ -247,11 +247,12 @@ the next ``tlast``.
      - The codeword is cut after 232 beats as usual and decoded from them.
      - ``tready`` is 1, whatever stream enable and the decoders' credits say, and
        every beat up to and including the next beat with ``tlast`` is taken and
-       dropped. ``tready`` is 0 for one cycle after beat 232, because the port closed
-       ahead of the ``tlast`` it expected there. The beat after the dropped
-       ``tlast`` is the first beat of a new codeword, which waits for the usual
-       conditions above. As after a short codeword, the port may take it in the
-       cycle after the ``tlast``, and it then waits in the slice.
+       dropped. ``tready`` is 0 for one cycle after beat 232, and again after every
+       further 232 beats of the drop, because the port's beat count, dropped beats
+       included, closes the port a cycle ahead of every 232nd beat. The beat after
+       the dropped ``tlast`` is the first beat of a new codeword, which waits for the
+       usual conditions above. As after a short codeword, the port may take it in
+       the cycle after the ``tlast``, and it then waits in the slice.
 
 The broken codeword is decoded, reported and counted like any other. It keeps its
 tag (``tuser`` of its first beat) and its place in the read, wordline and block, and
@@ -338,7 +339,9 @@ The first beat of a new block is not taken before the previous block has been
 scored, that is, before every codeword taken earlier has been counted, every wordline
 they completed has been fitted and the previous block's report has reached the report
 slice of ``m_axis_rpt_`` (see *Block-report stream*). Until then
-``s_axis_soft_tready`` stays 0 at the codeword boundary and STATUS[7] is 1.
+``s_axis_soft_tready`` stays 0 at the codeword boundary. STATUS[7] is 1 from the
+request (a settings write or a core reset) until the previous block has been scored,
+whether or not a beat is offered.
 
 Firmware follows these rules:
 
@@ -378,11 +381,12 @@ The response is SLVERR, with read data 0, for:
 * a write whose ``wstrb`` is not 1111, to any address,
 * an address with no register or window (including EDGE slices 6 and 7),
 * a read of the EDGE or SPARE window,
-* any access to a window (0x4000 and up) while the core domain is in reset.
+* any access to a window (0x4000 and up), and a read of RANK_BLOCK or RANK_SCORE
+  (0x0100 to 0x017C), while the core domain is in reset.
 
-Every other access gets OKAY. Registers stay accessible while the core domain is in
-reset. Bits that a register does not define read 0 and ignore writes, and writes to
-read-only registers are ignored.
+Every other access gets OKAY. The other registers stay accessible while the core
+domain is in reset. Bits that a register does not define read 0 and ignore writes,
+and writes to read-only registers are ignored.
 
 A write to EDGE or SPARE, or one that changes MAX_ITER, is held without ``bvalid``
 until all four decoders are idle. While a write is held the distributor starts no new
@@ -391,13 +395,19 @@ codeword, so the wait is bounded by the codewords already in flight (about 2,300
 once, and ``bvalid`` follows.
 
 Histogram, fitted-shift and trajectory window accesses wait for the update under way
-on that memory, as set out in *Shared resources and order*.
+on that memory, as set out in *Shared resources and order*. A read of HIST, FIT, TRAJ,
+RANK_BLOCK or RANK_SCORE waits while a code-table or MAX_ITER write is held and is
+answered after it, 2,000 to 3,000 ``clk`` cycles later with four decoders busy. Reads
+of the other registers are answered at once, but the slave takes no further read
+while one waits.
 
 
 Register map
 ------------
 
-Byte addresses, 32-bit registers, ``ctl_clk`` domain.
+Byte addresses, 32-bit registers, ``ctl_clk`` domain. Address bits [1:0] are ignored,
+so an unaligned address such as 0x0001 or 0x8002 is answered as the word that holds
+the byte.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -425,9 +435,10 @@ Byte addresses, 32-bit registers, ``ctl_clk`` domain.
      - STATUS
      - RO
      -
-     - [3:0] decoder i idle, [4] core domain in reset, [5] code-table write held,
-       [6] clear in progress, [7] a new block waits for the previous one to be
-       scored, [8] framing error on the soft-data stream, sticky (see *Soft-data
+     - [3:0] decoder i idle, [4] core domain in reset, [5] code-table or MAX_ITER
+       write held, or MAX_ITER being sent again after a reset, [6] clear in
+       progress, [7] a new block waits for the previous one to be scored (see
+       *Blocks*), [8] framing error on the soft-data stream, sticky (see *Soft-data
        stream*)
    * - 0x000C
      - CW_PER_READ
@@ -512,12 +523,16 @@ so it reads back as the value that decodes. For example, +15 (0x0F) is stored as
 
 Clear statistics zeroes the histogram, fitted-shift and trajectory memories, the
 outstanding-codeword counts, the ranked list, CODEWORDS_DONE and BLOCKS_DONE, and
-drops a fit under way. It takes about 260 ``clk`` cycles, during which STATUS[6] and
-CTRL[8] are 1. A write of CTRL[8] while a clear runs is ignored. STATUS[8] is cleared
-by the write that starts the clear, so a framing error during the clear sets it again.
-The outstanding count of a wordline is the codewords-done fields of its histogram
-word, so a wordline whose records are cleared or rewritten through HIST starts again
-from those values.
+drops a fit under way. It takes about 260 ``clk`` cycles. The collector, fitter and
+ranker each take the clear on and finish it, and STATUS[6] and CTRL[8] read 1 until
+every part is done. A clear cut by a core reset runs again once the core leaves reset,
+and CTRL[8] falls about 275 ``clk`` cycles later. A write of CTRL[8] while a clear runs
+is ignored. STATUS[8] is cleared by the write that starts the clear, so a framing
+error during the clear sets it again. The outstanding count of a wordline is the
+codewords-done fields of its histogram word while the word belongs to the current
+block (see *Lengthwise-BHS specification*, section *Statistics, fit and ranking*). A
+HIST write makes the word the block's own, so it changes the count and later reports
+build on the written values.
 
 .. list-table:: Windows
    :header-rows: 1
@@ -539,21 +554,25 @@ from those values.
    * - 0x8000 + 32w + 4o
      - HIST[w][o]
      - RW
-     - histogram record of wordline w, offset o
+     - histogram record of wordline w, offset o, for the block that used the wordline last
    * - 0xA000 + 8w + 4h
      - FIT[w][h]
      - RW
-     - fitted-shift word of wordline w, bits [32h + 31 : 32h]
+     - fitted-shift word of wordline w, bits [32h + 31 : 32h]. A reused wordline keeps
+       its previous fit until the new use's fit is stored
    * - 0xB000 + 8w + 4h
      - TRAJ[w][h]
      - RW
-     - trajectory word of wordline w, bits [32h + 31 : 32h]
+     - trajectory word of wordline w, bits [32h + 31 : 32h], with the entries of the
+       newest codeword 0 at offset 0
 
 The word formats of the code table and of the three statistics memories are given in
 *Lengthwise-BHS specification*, section *Memories*. An EDGE or SPARE word is taken
 into the decoders when its last slice (5 or 3) is written, with the other slices as
 last written, so firmware writes slices in increasing order, last slice last. A write
-to HIST, FIT or TRAJ replaces that 32-bit part of the word and leaves the rest.
+to HIST, FIT or TRAJ replaces that 32-bit part of the word and leaves the rest. Bits
+given as 0 in these formats must be written 0. A 1 written there is stored and reads
+back until the hardware next writes that part of the word.
 
 
 Partition ports
@@ -795,9 +814,11 @@ Shared resources and order
    * - AXI4-Lite read and write of one register together
      - The order is free. The read returns the old or the new value.
 
-A report of a codeword whose wordline has already been fitted (more codewords than
-CW_PER_READ at one offset) still updates the histogram but does not start a second
-fit. Firmware clears the statistics before it scans a block again.
+A report of a codeword whose wordline has already been fitted in its block (more
+codewords than CW_PER_READ at one offset) still updates the histogram but does not
+start a second fit. The first final report of the wordline in a later block starts its
+histogram word again (*Lengthwise-BHS specification*, section *Statistics, fit and
+ranking*).
 
 
 Resets
@@ -805,9 +826,11 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Each reset is
 synchronized before use, so the ports stop within 10 ``clk`` cycles of the pin
-falling and resume within 10 ``clk`` cycles of it rising. At a partition port it is
-one cycle, because the top drives the partition's ``rst_n`` from its synchronized
-core reset.
+falling and resume within 10 ``clk`` cycles of it rising. With MAX_ITER other than 4,
+the soft-data port takes a first beat offered from before the release 11 ``clk`` cycles
+after ``rst_n`` rises (9 with MAX_ITER 4), because MAX_ITER is sent to the decoders
+first. At a partition port it is one cycle, because the top drives the partition's
+``rst_n`` from its synchronized core reset.
 
 .. list-table:: Ports while a reset is asserted
    :header-rows: 1
@@ -827,13 +850,20 @@ core reset.
        the slice.
    * - ``rst_n``
      - ``s_axil_``
-     - Keeps working. Registers answer as usual, window accesses get SLVERR, a held
+     - Keeps working. Registers answer as usual, except that reads of RANK_BLOCK and
+       RANK_SCORE get SLVERR with data 0. Window accesses get SLVERR, a held
        code-table write is answered with SLVERR and not performed, STATUS[4] is 1
        and STATUS[8] is 0.
    * - ``ctl_rst_n``
      - ``s_axil_``
      - ``awready``, ``wready`` and ``arready`` are 0 and ``bvalid`` and ``rvalid`` are
-       0. A transaction under way is dropped without a response.
+       0. A transaction under way is dropped without a response. A register write
+       whose address and data were both taken has taken effect, so a block-settings
+       write can still start a new block. A held code-table or MAX_ITER write is not
+       performed, and no table word is written. A HIST, TRAJ or FIT write is
+       performed whole at its own address with its own data, or not at all. A
+       statistics clear whose write has been answered is carried out whole, with
+       CTRL[8] and STATUS[6] at 1 until it is done.
    * - ``ctl_rst_n``
      - ``s_axis_soft_``, ``m_axis_rpt_``
      - Keep working. Stream enable is 0, so ``tready`` falls at the next codeword
@@ -848,8 +878,9 @@ is empty, its beat credit counter is 0 and its maximum iterations is 4. The code
 and the statistics memories keep their contents, while CODEWORDS_DONE, BLOCKS_DONE,
 the wordlines-fitted count, the ranked list and STATUS[8] are cleared. A
 read-modify-write cut by the reset leaves its word either as it was or fully updated.
-Firmware clears the statistics before the stream resumes. The control registers and
-the LLR table keep their values, and the next beat taken starts a new block with them.
+No histogram word belongs to the new block, so the next final report of each wordline
+starts its word again. The control registers and the LLR table keep their values, and the next beat
+taken starts a new block with them.
 
 After a control reset the registers and the LLR table hold their reset values, so
 stream enable is 0, MAX_ITER reads 4 and STATUS[8] is 0. Beats taken after the reset

@@ -47,8 +47,9 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after placement; scan_out is tied low in the RTL"
 
-# Shift mode keeps the functional port budgets of the specification, so that the ports stay
-# timed while the chains shift at 10 ns
+# Shift mode: the shift SDC cuts every path from and to the stream and AXI4-Lite ports, so
+# no path is timed against these budgets. The entries only check that the delays it sets on
+# those ports (from the interface SDC that both modes read) still cover the functional budgets
 [[timing.port]]
 name = "s_axis_soft_*"
 modes = ["shift"]
