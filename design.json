@@ -76,7 +76,9 @@
       "+test=collide,longlayer",
       "+test=extreme",
       "+test=rank,strobes",
-      "+test=blockswitch"
+      "+test=blockswitch",
+      "+test=reuse,cutclear",
+      "+test=cutwrite"
     ]
   },
   "spec": "doc/specification.rst",

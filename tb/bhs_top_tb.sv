@@ -729,11 +729,15 @@ module bhs_top_tb;
   // The bench keeps its own copy of the histogram, trajectory and fitted-shift
   // words, the block under way and the ranked list, updated from the pool's
   // expected final reports in the order the runs expect the codewords to end.
+  // A wordline's histogram word belongs to the block of its first final
+  // report, or of a HIST write, and starts again from zero at the first report
+  // of a later block. When a block ends, its fitted wordlines leave it.
   logic [31:0] exp_hist [WORDLINES][8];
   logic [63:0] exp_traj [WORDLINES];
   logic [63:0] exp_fit [WORDLINES];
   bit          exp_touched [WORDLINES];
   bit          exp_fitted [WORDLINES];
+  bit          exp_member [WORDLINES];
   int          exp_codewords;
   int          exp_blocks;
   int          exp_cw_per_read;
@@ -760,6 +764,7 @@ module bhs_top_tb;
       exp_fit[w] = '0;
       exp_touched[w] = 1'b0;
       exp_fitted[w] = 1'b0;
+      exp_member[w] = 1'b0;
     end
     exp_codewords = 0;
     exp_blocks = 0;
@@ -776,6 +781,10 @@ module bhs_top_tb;
 
   // core reset: memories stay, counters, the block under way and the list go
   function automatic void expect_core_reset();
+    for (int w = 0; w < WORDLINES; w++) begin
+      exp_fitted[w] = 1'b0;
+      exp_member[w] = 1'b0;
+    end
     exp_codewords = 0;
     exp_blocks = 0;
     block_fitted = 0;
@@ -877,6 +886,11 @@ module bhs_top_tb;
       exp_report.push_back({exp_block_number, 32'(block_score), 5'(position), action, 9'd0});
       exp_report.push_back({8'(block_worst), block_worst_shift, 9'(block_fitted), 16'(block_failed), 25'd0});
       exp_blocks = exp_blocks + 1;
+      for (int w = 0; w < WORDLINES; w++)
+        if (exp_fitted[w]) begin
+          exp_fitted[w] = 1'b0;
+          exp_member[w] = 1'b0;
+        end
       block_fitted = 0;
       block_score = 0;
       block_failed = 0;
@@ -886,12 +900,23 @@ module bhs_top_tb;
     end
   endfunction
 
+  // a HIST window write makes the word the current block's
+  function automatic void expect_hist_write(input int wordline, input int offset, input logic [31:0] record);
+    exp_hist[wordline][offset] = record;
+    exp_member[wordline] = 1'b1;
+  endfunction
+
   // a final report of pool codeword p with the given tag
   function automatic void expect_final(input int p, input int wordline, input int offset, input int index);
     logic [31:0] record;
     int sum;
     bit complete;
 
+    if (!exp_member[wordline]) begin
+      for (int o = 0; o < 8; o++)
+        exp_hist[wordline][o] = '0;
+      exp_member[wordline] = 1'b1;
+    end
     record = exp_hist[wordline][offset];
     sum = record[15:0] + pool_corrected[p];
     record[15:0] = sum > 65535 ? 16'hFFFF : 16'(sum);
@@ -1260,6 +1285,9 @@ module bhs_top_tb;
         "reduced": fork run_reduced(); join
         "longlayer": fork run_longlayer(); join
         "slices": fork run_slices(); join
+        "reuse": fork run_reuse(); join
+        "cutwrite": fork run_cutwrite(); join
+        "cutclear": fork run_cutclear(); join
         default: begin
           $display("BENCH FAIL: unknown test %s", tests[i]);
           $fatal(1, "unknown test");
@@ -2192,13 +2220,13 @@ module bhs_top_tb;
         failed = step_case[b] == 6 ? 1 : error[o] >= 20000 ? 2 : 0;
         record = {5'd0, 3'd3, 4'(failed), o == last_offset ? 4'd0 : 4'd1, 16'(error[o] - 1024 * failed)};
         reg_write(HIST_ADDR + 16'(32 * wordline + 4 * o), record);
-        exp_hist[wordline][o] = record;
+        expect_hist_write(wordline, o, record);
       end
       send(p_zero, wordline, last_offset, 0);
       wait (rpt_word.size() == exp_report.size());
     end
 
-    // a codeword for a wordline already fitted updates its record only
+    // a codeword for a wordline of a block already scored starts its word again
     send(p_zero, 101, 2, 0);
     wait_codewords(exp_codewords);
     step(200);
@@ -2734,7 +2762,7 @@ module bhs_top_tb;
     clear_statistics();
     preset = 32'h0312_4567;
     reg_write(HIST_ADDR + 16'(32 * 210 + 4 * 3), preset);
-    exp_hist[210][3] = preset;
+    expect_hist_write(210, 3, preset);
     reg_write(FIT_ADDR + 16'(8 * 210), 32'h0000_0085);
     exp_fit[210][31:0] = 32'h0000_0085;
     reg_write(TRAJ_ADDR + 16'(8 * 210 + 4), 32'h0001_0002);
@@ -3050,6 +3078,292 @@ module bhs_top_tb;
     /*verilator unroll_disable*/
     for (int w = last / 2; w <= (start + LONG_LAYER - 1) / 2; w++)
       write_edge_word(w, saved[w]);
+  endtask
+
+  // Blocks that reuse wordline numbers
+  // Block 8 follows block 7 on the same wordline after a settings write, and
+  // two blocks of one number follow on another wordline without one. Each use
+  // of a wordline is fitted, scored and reported from its own codewords.
+  task automatic run_reuse();
+    int first_use [8];
+    int second_use [8];
+
+    first_use = '{p_iter1, p_iter2, p_iter1 + 1, p_iter3, p_iter2 + 1, p_iter3 + 1, p_random, p_random + 4};
+    second_use = '{p_iter2 + 1, p_iter1, p_random + 5, p_iter2, p_iter3 + 1, p_iter1 + 1, p_iter3, p_random + 3};
+    configure(1, 1, 16'h0007, 32'h00010000);
+    clear_statistics();
+    stream(1'b1);
+
+    // block 8 written as soon as the last beat of block 7 is taken
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(first_use[o], 174, o, 0);
+    switch_settings(1, 1, 16'h0008, 32'h00010000);
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(second_use[o], 174, o, 0);
+    wait_codewords_within(16, 20000, "blocks 7 and 8 on wordline 174");
+    wait_reports_within(4, 20000, "blocks 7 and 8 on wordline 174");
+    check_wordline(174);
+    check_reports();
+    check_ranking();
+
+    // Block 25 twice on wordline 175. Halfway through the second use the
+    // record holds its four reports alone and the fit is still the first one.
+    configure(1, 1, 16'h0019, 32'd600);
+    clear_statistics();
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(first_use[(o + 3) % 8], 175, o, 0);
+    wait_codewords_within(8, 20000, "first use of wordline 175");
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 4; o++)
+      send(second_use[(o + 5) % 8], 175, o, 0);
+    wait_codewords_within(12, 20000, "second use of wordline 175, offsets 0 to 3");
+    check_wordline(175);
+    /*verilator unroll_disable*/
+    for (int o = 4; o < 8; o++)
+      send(second_use[(o + 5) % 8], 175, o, 0);
+    wait_codewords_within(16, 20000, "second use of wordline 175");
+    wait_reports_within(4, 20000, "two uses of wordline 175");
+    check_wordline(175);
+    check_reports();
+    check_ranking();
+  endtask
+
+  // A held code-table write cut by a control reset
+  // EDGE[76][5] waits behind a clean codeword in decoder 0, and the control
+  // reset comes at each clk cycle of a window around the edge at which the
+  // decoder goes idle and the write would go out. A reference pass without the
+  // reset gives that edge. The cut write must not be performed, and no other
+  // table word may be written: after word 76 is written again, a noisy
+  // codeword must decode as on the intact table. Each pass starts with a read
+  // of HIST[96][5], whose address 0x8C14 falls on word 96, slice 5 in the EDGE
+  // window's word and slice fields, and no other read comes before the reset.
+  localparam int CUT_WORD = 76;
+  localparam int CUT_READ_WORD = 96;
+  localparam logic [15:0] CUT_READ_ADDR = HIST_ADDR + 16'(32 * CUT_READ_WORD + 4 * 5);
+  localparam int CUT_BEFORE = 28;
+  localparam int CUT_AFTER = 2;
+
+  logic [191:0] cut_table [256];
+
+  function automatic void cut_table_image();
+    logic [31:0] slices [logic [15:0]];
+    logic [15:0] address;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 2048 && table_writes[i] != '1; i++)
+      slices[table_writes[i][47:32]] = table_writes[i][31:0];
+    /*verilator unroll_disable*/
+    for (int w = 0; w < 256; w++)
+      for (int j = 0; j < 6; j++) begin
+        address = EDGE_ADDR + 16'(32 * w + 4 * j);
+        cut_table[w][32 * j +: 32] = slices.exists(address) ? slices[address] : '0;
+      end
+  endfunction
+
+  // delay < 0: no reset. phase delays the clean codeword by a clk cycle, which
+  // moves the decoder's idle edge to the other phase of s_axil_aclk.
+  task automatic cutwrite_pass(input int delay, input int phase, input int hold, input int wordline, input int noisy,
+                               output bit answered, output longint answered_after);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          held_done;
+    int          started;
+    int          wrong;
+    longint      first_beat;
+    longint      fallen_at;
+    longint      answer_cycle;
+    string       when;
+
+    when = delay < 0 ? "without a control reset" :
+           $sformatf("with the control reset %0d cycles after the first beat, phase %0d", delay, phase);
+    wrong = errors;
+    reg_read(CUT_READ_ADDR, data);
+
+    // slices 0 to 4 staged with circulant 152 one shift off
+    for (int j = 0; j < 5; j++)
+      reg_write(EDGE_ADDR + 16'(32 * CUT_WORD + 4 * j), cut_table[CUT_WORD][32 * j +: 32] ^ (j == 0 ? 32'h80 : 32'h0));
+
+    // decoder 0 takes a clean codeword, and the last slice waits for it
+    started = soft_started;
+    send(p_zero, wordline, 0, 0, phase);
+    wait (soft_started == started + 1);
+    first_beat = soft_first_cycle[started];
+    held_done = 1'b0;
+    fork
+      begin
+        axil_write(EDGE_ADDR + 16'(32 * CUT_WORD + 4 * 5), cut_table[CUT_WORD][32 * 5 +: 32], response);
+        answer_cycle = cycle;
+        held_done = 1'b1;
+      end
+    join_none
+
+    // The master gives up on the write only once the port is in reset, so
+    // that a response given before then is still taken
+    if (delay < 0) begin
+      step(40);
+      reg_read(STATUS_ADDR, data);
+      if (!data[5])
+        fail($sformatf("cutwrite %s: STATUS %08h with EDGE[%0d][5] offered behind a codeword, expected bit 5", when, data, CUT_WORD));
+      wait (held_done);
+    end else begin
+      while (cycle < first_beat + delay)
+        step();
+      ctl_rst_n = 1'b0;
+      fallen_at = cycle;
+      while (!ctl_blocked)
+        step();
+      axil_abandon = 1'b1;
+      wait (held_done);
+      while (cycle < fallen_at + hold)
+        step();
+      ctl_rst_n = 1'b1;
+      axil_abandon = 1'b0;
+      stream_enabled = 1'b0;
+      step(12);
+    end
+    answered = response !== 2'b11;
+    answered_after = answer_cycle - first_beat;
+    if (answered && response !== OKAY)
+      fail($sformatf("cutwrite %s: held EDGE[%0d][5] answered %b", when, CUT_WORD, response));
+
+    // word 76 as the table has it, then a noisy codeword
+    write_edge_word(CUT_WORD, cut_table[CUT_WORD]);
+    stream(1'b1);
+    send(noisy, wordline, 1, 0);
+    wait_codewords_within(exp_codewords, 10000, $sformatf("cutwrite %s", when));
+    for (int o = 0; o < 2; o++) begin
+      reg_read(HIST_ADDR + 16'(32 * wordline + 4 * o), data);
+      if (data !== exp_hist[wordline][o])
+        fail($sformatf("cutwrite %s: HIST[%0d][%0d] = %08h, expected %08h (%s)", when, wordline, o, data,
+                       exp_hist[wordline][o], pool_name[o == 0 ? p_zero : noisy]));
+    end
+    $display("cutwrite %s: held write %s, codewords %s", when,
+             answered ? $sformatf("answered %0d cycles after the first beat", answered_after) : "dropped",
+             errors == wrong ? "match" : "DIFFER");
+
+    // word 96 written back after a failed pass, so that each pass is judged alone
+    if (errors != wrong)
+      write_edge_word(CUT_READ_WORD, cut_table[CUT_READ_WORD]);
+  endtask
+
+  task automatic run_cutwrite();
+    bit     answered;
+    longint answered_after;
+    longint answer_edge;
+    int     dropped;
+    int     taken;
+    int     noisy [2];
+
+    noisy = '{p_iter1, p_iter1 + 1};
+    cut_table_image();
+    reg_write(MAX_ITER_ADDR, 32'd4);
+    configure(1, 256, 16'h0000, 32'h00010000);
+    clear_statistics();
+    stream(1'b1);
+
+    cutwrite_pass(-1, 0, 0, 130, noisy[0], answered, answered_after);
+    if (!answered)
+      fail("cutwrite: the held EDGE write was not answered without a control reset");
+    answer_edge = answered_after;
+    dropped = 0;
+    taken = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 2 * (CUT_BEFORE + CUT_AFTER + 1); k++) begin
+      cutwrite_pass(int'(answer_edge) - CUT_BEFORE + k / 2, k % 2, 16 + k % 5, 131 + k, noisy[(k / 2) % 2],
+                    answered, answered_after);
+      if (answered)
+        taken = taken + 1;
+      else
+        dropped = dropped + 1;
+    end
+    $display("cutwrite: %0d passes with the held write dropped and %0d with it answered", dropped, taken);
+    if (dropped == 0 || taken == 0)
+      fail("cutwrite: the control reset window does not span the edge at which the held write goes out");
+
+    // codewords of more iterations, over every table word
+    send(p_iter2, 250, 2, 0);
+    send(p_iter4, 250, 3, 0);
+    send(p_random + 1, 250, 4, 0);
+    send(p_fail, 250, 5, 0);
+    wait_codewords_within(exp_codewords, 20000, "cutwrite, after the sweep");
+    check_wordline(250);
+    check_ranking();
+  endtask
+
+  // A statistics clear answered and then cut by a control reset
+  // With tready at 0 the first of two block reports waits in the report slice
+  // and the second in the ranker, so the ranker's part of the clear cannot
+  // finish. The control reset comes 0 to 40 cycles after the clear's
+  // response. The clear must still be carried out whole, with CTRL[8] and
+  // STATUS[6] at 1 until the ranker's part is done, and both reports must
+  // still come out.
+  task automatic cutclear_pass(input int delay, input int hold);
+    int          light [8];
+    logic [31:0] data;
+    logic [63:0] reports [$];
+    longint      answered_at;
+    string       when;
+
+    light = '{p_iter1, p_iter2, p_iter1 + 1, p_zero, p_iter2 + 1, p_iter3, p_zero + 1, p_iter3 + 1};
+    when = $sformatf("with the control reset %0d cycles after the clear's response", delay);
+    configure(1, 1, 16'd21, 32'd0);
+    clear_statistics();
+    stream(1'b1);
+    rpt_mode = 3;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[o], 150, o, 0);
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[(o + 3) % 8], 151, o, 0);
+    wait_codewords_within(16, 20000, $sformatf("cutclear %s", when));
+    step(3000);
+    reg_read(BLOCKS_DONE_ADDR, data);
+    if (data !== 32'd1 || !m_axis_rpt_tvalid)
+      fail($sformatf("cutclear %s: BLOCKS_DONE %0d and tvalid %b before the clear, expected one report in the slice and one in the ranker",
+                     when, data, m_axis_rpt_tvalid));
+
+    // the clear, answered, then the control reset
+    reg_write(CTRL_ADDR, 32'h101);
+    answered_at = cycle;
+    while (cycle < answered_at + delay)
+      step();
+    ctl_rst_n = 1'b0;
+    step(hold);
+    ctl_rst_n = 1'b1;
+    stream_enabled = 1'b0;
+    step(12);
+    reg_read(CTRL_ADDR, data);
+    if (data !== 32'h100)
+      fail($sformatf("cutclear %s: CTRL %08h after the release with the ranker's part of the clear waiting, expected 00000100", when, data));
+    reg_read(STATUS_ADDR, data);
+    if (!data[6])
+      fail($sformatf("cutclear %s: STATUS %08h after the release with the ranker's part of the clear waiting, expected bit 6", when, data));
+
+    // the reports drain and the clear finishes
+    rpt_mode = 0;
+    step(600);
+    reports = exp_report;
+    expect_clear();
+    exp_report = reports;
+    check_reports();
+    reg_expect(CTRL_ADDR, 32'd0, $sformatf("cutclear %s: CTRL once the reports were taken", when));
+    reg_read(STATUS_ADDR, data);
+    if (data[6])
+      fail($sformatf("cutclear %s: STATUS %08h once the reports were taken, expected bit 6 at 0", when, data));
+    check_wordline(150);
+    check_wordline(151);
+    check_ranking();
+  endtask
+
+  task automatic run_cutclear();
+    int delays [6];
+    delays = '{0, 7, 15, 24, 32, 40};
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 6; k++)
+      cutclear_pass(delays[k], 16 + (3 * k) % 9);
   endtask
 
 endmodule
