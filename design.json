@@ -66,19 +66,17 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=block",
+      "+test=block,cutwrite",
       "+test=rstcore",
       "+test=rstctl,reduced",
       "+test=rstboth,framing",
       "+test=powerup +verilator+rand+reset+1",
-      "+test=cfgbusy",
+      "+test=cfgbusy,reuse,cutclear",
       "+test=backpressure,slices",
       "+test=collide,longlayer",
       "+test=extreme",
       "+test=rank,strobes",
-      "+test=blockswitch",
-      "+test=reuse,cutclear",
-      "+test=cutwrite"
+      "+test=blockswitch"
     ]
   },
   "spec": "doc/specification.rst",
