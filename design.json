@@ -74,7 +74,7 @@
       "+test=cfgbusy,reuse,cutclear",
       "+test=backpressure,slices",
       "+test=collide,longlayer",
-      "+test=extreme",
+      "+test=extreme,fitwindow",
       "+test=rank,strobes",
       "+test=blockswitch"
     ]

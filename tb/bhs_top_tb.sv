@@ -1278,6 +1278,7 @@ module bhs_top_tb;
         "backpressure": fork run_backpressure(); join
         "collide": fork run_collide(); join
         "extreme": fork run_extreme(); join
+        "fitwindow": fork run_fitwindow(); join
         "rank": fork run_rank(); join
         "blockswitch": fork run_blockswitch(); join
         "framing": fork run_framing(); join
@@ -2159,6 +2160,86 @@ module bhs_top_tb;
   task automatic run_extreme();
     clear_statistics();
     run_top_case("top_extreme", "rank.hex", "regs.hex");
+  endtask
+
+  // Fitted-shift window
+  // Words at both ends of the memory and one between are written whole with
+  // distinct patterns, read back twice, then rewritten one half at a time.
+  // Half 0 keeps bits [31:9] at 0, as the word format asks. The words beside
+  // them are read from the design first, so the run needs no earlier test.
+  int fit_window_wordline [3] = '{0, 97, 255};
+  int fit_window_neighbour [3] = '{1, 98, 254};
+
+  task automatic fit_window_expect(input int wordline, input string when);
+    /*verilator unroll_disable*/
+    for (int h = 0; h < 2; h++)
+      reg_expect(FIT_ADDR + 16'(8 * wordline + 4 * h), exp_fit[wordline][32 * h +: 32],
+                 $sformatf("FIT[%0d][%0d] %s", wordline, h, when));
+  endtask
+
+  task automatic fit_window_write(input int wordline, input int half, input logic [31:0] data);
+    reg_write(FIT_ADDR + 16'(8 * wordline + 4 * half), data);
+    exp_fit[wordline][32 * half +: 32] = data;
+  endtask
+
+  task automatic run_fitwindow();
+    logic [63:0] pattern [3];
+    logic [63:0] beside [3];
+    logic [31:0] data;
+    logic        enabled;
+    int          wrong;
+
+    wrong = errors;
+    enabled = stream_enabled;
+    stream(1'b0);
+    pattern = '{64'hA55A_0F3C_0000_01A5, 64'h3CC3_F00F_0000_005A, 64'hFFFF_FFFF_0000_01FF};
+
+    // words beside, as found
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      for (int h = 0; h < 2; h++) begin
+        reg_read(FIT_ADDR + 16'(8 * fit_window_neighbour[i] + 4 * h), data);
+        beside[i][32 * h +: 32] = data;
+      end
+
+    // both halves, read twice
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      fit_window_write(fit_window_wordline[i], 0, pattern[i][31:0]);
+      fit_window_write(fit_window_wordline[i], 1, pattern[i][63:32]);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      fit_window_expect(fit_window_wordline[i], "after a window write");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      fit_window_expect(fit_window_wordline[i], "read a second time");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      for (int h = 0; h < 2; h++)
+        reg_expect(FIT_ADDR + 16'(8 * fit_window_neighbour[i] + 4 * h), beside[i][32 * h +: 32],
+                   $sformatf("FIT[%0d][%0d] beside window writes", fit_window_neighbour[i], h));
+
+    // one half rewritten
+    fit_window_write(0, 1, 32'h5AA5_C33C);
+    fit_window_write(97, 0, 32'h0000_0123);
+    fit_window_write(255, 1, 32'h0000_0000);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      fit_window_expect(fit_window_wordline[i], "after a write of one half");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      fit_window_expect(fit_window_wordline[i], "read a second time after a write of one half");
+
+    // statistics clear
+    clear_statistics();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      for (int h = 0; h < 2; h++)
+        reg_expect(FIT_ADDR + 16'(8 * fit_window_wordline[i] + 4 * h), 32'd0,
+                   $sformatf("FIT[%0d][%0d] after a clear", fit_window_wordline[i], h));
+    stream(enabled);
+    $display("check fitted-shift window: %s", errors == wrong ? "match" : "DIFFER");
   endtask
 
   // Fits and the ranked list, one wordline per block
