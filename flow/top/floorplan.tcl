@@ -97,7 +97,7 @@ dict for {name spot} $partition_sites {
 }
 
 # Placed channels: at most 12 um, and at most 0.3 um narrower
-proc partition_box {name} { return [[[$::block findInst $name] getBBox] getBox] }
+proc partition_box {name} { return [[$::block findInst $name] getBBox] }
 set channel_gaps [list \
   "u_dec0 to u_dec1" [expr {[[partition_box u_dec1] xMin] - [[partition_box u_dec0] xMax]}] \
   "u_dec2 to u_dec3" [expr {[[partition_box u_dec3] xMin] - [[partition_box u_dec2] xMax]}] \
