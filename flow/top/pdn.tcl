@@ -70,13 +70,36 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # as wide as the 1.6 um M9 strap, the pads broke it 421 times on the third top.
 # The core grid's M8 stops at a partition, so each row of partitions carries the M8
 # pattern in a grid of its own, measured from the row's lower edge.
+# The M8 pattern above was measured on rows whose lowest VDD pin on M6 lay at 2.643 um
+# (R0 and MY) and 0.993 um (MX and R180) modulo 5.4 um. A row placed at another phase, as
+# the north row is with its channel held under 12 um, moves its pattern with it.
+proc lowest_vdd_pin {inst} {
+  set bottom [[$inst getBBox] yMin]
+  set height [[$inst getMaster] getHeight]
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+  set low ""
+  foreach mpin [[[$inst getMaster] findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M6"} { continue }
+      set y [expr {$flipped ? $bottom + $height - [$box yMax] : $bottom + [$box yMin]}]
+      if {$low eq "" || $y < $low} { set low $y }
+    }
+  }
+  return [expr {$low / double($::dbu)}]
+}
+
 foreach row {{u_dec0 u_dec1} {u_dec2 u_dec3}} {
   set name partition_[lindex $row 0]
-  set bottom [expr {[[[$block findInst [lindex $row 0]] getBBox] yMin] / double($dbu)}]
-  set first [expr {int(ceil(($bottom + $m8_width / 2 - $m8_centre) / $m8_step))}]
+  set inst [$block findInst [lindex $row 0]]
+  set bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set reference [expr {[$inst getOrient] in {MX R180} ? 0.993 : 2.643}]
+  set shift [expr {fmod([lowest_vdd_pin $inst] - $reference + 2.7 + 540.0, 5.4) - 2.7}]
+  set row_centre [expr {$m8_centre + $shift}]
+  puts [format "%s: M8 pattern moved %.3f um with the row" $name $shift]
+  set first [expr {int(ceil(($bottom + $m8_width / 2 - $row_centre) / $m8_step))}]
   define_pdn_grid -name $name -macro -instances $row -voltage_domains CORE -obstructions {M7}
   add_pdn_stripe -grid $name -layer M8 -width $m8_width -spacing [expr {$m8_step - $m8_width}] -pitch $m8_pitch \
-    -offset [expr {$m8_centre + $first * $m8_step - $bottom}] -starts_with [expr {$first % 2 ? "POWER" : "GROUND"}]
+    -offset [expr {$row_centre + $first * $m8_step - $bottom}] -starts_with [expr {$first % 2 ? "POWER" : "GROUND"}]
   add_pdn_connect -grid $name -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
