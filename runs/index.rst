@@ -1,8 +1,10 @@
 Runs
 ====
 
-One row a run that decided something. Times are at SS with every derate and the 42 ps
-setup uncertainty in force, parasitics estimated from placement or the global route,
+One row a run that decided something. Times are at SS with every derate in force (up to
+the tenth partition and the fourteenth top, end of life on late data cells and 42 ps of
+setup uncertainty; from the eleventh partition and the fifteenth top, end of life on late
+clock and data cells and 30 ps), parasitics estimated from placement or the global route,
 clocks ideal before the tree and propagated after it. Hold is at FF. Cell counts leave
 out tap cells. Each record names the commit that it ran on.
 
@@ -442,3 +444,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0 at global route
      - not run in sign-off
      - sign-off fails the clocks check (port skew 89.7 ps at SS) and IR (tool row); gatesim 24 of 24, slack, electrical, LVS pass; flat timing +6.5 / +3.4 ps; trunk 89.4%
+   * - :doc:`dec_build_eleventh`
+     - bhs_dec
+     - eleventh build, clean build/, aged clock paths and 30 ps setup uncertainty, full sign-off
+     - +6.1
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 (sign-off)
+     - sign-off fails electrical only (3 slew pins, 84.9 ps at SS); own checks pass; 111 min synthesis to GDS
