@@ -124,7 +124,9 @@ shows the result. "Planned" means the run does not exist yet.
        top into the partitions, where the 12 ps of a 300 ps branch fell short). The
        setup uncertainty is 30 ps at every corner.
      - Flat timing of both routed levels (``checks/flat_timing.py``) with the derates
-       of ``constraints/bhs_grade.sdc``, FIGURE-PENDING
+       of ``constraints/bhs_grade.sdc``, *bhs_top: fifteenth build, the mended RTL, the
+       aged clock paths and channels under 12 um*: setup -21.6 ps at SS on four
+       clock-gate enable paths of the top, a miss that stands open, and hold +5.9 ps at FF
    * - R9
      - About five hold buffers on each of 2,782 SRAM inputs would have added 8,500 to
        13,900 cells a partition and 140 ps to each input path. The posterior address
