@@ -9,15 +9,15 @@ the chip side needs for that. The ports themselves are described in *Lengthwise-
 interfaces*, and the reasons behind the budgets in *Lengthwise-BHS specification*,
 section *Budgets and margins*.
 
-The partition is signed off. Its tenth build, made from an empty ``build/`` with the
-flow of the signed-off eighth build, passed a full sign-off run, and ``make handoff-dec``
-has written its hand-off from that database (*bhs_dec: tenth build, from a clean build/
-at the current flow, full sign-off*). The top is not signed off. Its fourteenth build, on
-the current RTL (review rows R24 to R27 in), was routed, taken to GDS and through a
-sign-off run of every check but DRC, and ``make handoff-top`` has written its hand-off
-from that database (*bhs_top: fourteenth build, from a clean build/ on the tenth
-partition's views*). The outline and the pin sides are fixed by the specification; the
-top's figures below are those of the fourteenth build.
+Neither level is signed off on its latest build. The partition's eleventh build passes
+every sign-off check but the electrical one, which finds three pins over the 80 ps slew
+limit at SS, and ``make handoff-dec`` has written its hand-off from that database
+(*bhs_dec: eleventh build, the aged clock paths and 30 ps of setup uncertainty*). The
+top's fifteenth build, on the current RTL and grade, was routed, taken to GDS and through
+a sign-off run of every check but DRC, and ``make handoff-top`` has written its hand-off
+from that database (*bhs_top: fifteenth build, the mended RTL, the aged clock paths and
+channels under 12 um*). The outline and the pin sides are fixed by the specification; the
+top's figures below are those of the fifteenth build.
 
 
 Outline and placement
@@ -298,10 +298,9 @@ The top grid was rebuilt after the third build for the top's 1% share of the sta
 drop, so the third build's views carry the earlier grid. The new grid has been built
 on grid-only databases (*bhs_top: a top grid for the 1% static drop*) and in the fifth
 top up to global route (*bhs_top: fifth build to global route, on the new RTL and grid*),
-and in the eleventh and fourteenth tops, routed, where our own measurement with each
-partition's current spread along its pins reads 0.647% and 0.659% (eleventh) and 0.620%
-on ``VDD`` and 0.614% on ``VSS`` (fourteenth; *bhs_top: fourteenth build, from a clean
-build/ on the tenth partition's views*).
+and in the routed tops since the eleventh, where our own measurement with each
+partition's current spread along its pins reads 0.766% on ``VDD`` and 0.614% on ``VSS`` (fifteenth; *bhs_top: fifteenth
+build, the mended RTL, the aged clock paths and channels under 12 um*).
 
 .. list-table:: Top grid
    :header-rows: 1
@@ -549,10 +548,9 @@ clock-to-output and hides hold misses. Each session reads the partition's extrac
 parasitics back before it writes the model: without them the eighth partition's fast
 model asked about 100 ps too little hold at the LLR inputs, and the eleventh top met the
 model but missed flat timing by 38.8 ps. The chip adds its own drivers. The models time
-the block from its pins; on the fourteenth top, flat timing of both levels' netlists
-with sign-off's parasitics (``checks/flat_timing.py``) agrees with the top's sign-off on
-the models (hold +3.4 ps at FF on the same path, setup +6.5 ps at SS inside the
-partitions).
+the block from its pins; on the fifteenth top, flat timing of both levels' netlists
+with sign-off's parasitics (``checks/flat_timing.py``) reads setup -21.6 ps at SS on the
+top's own paths that the flow's report gives, and hold +5.9 ps at FF.
 
 The hand-off holds no simulation models of the SRAM macros. The kit ships no usable
 model of the two-port macros, so the project keeps its own models of all five in
@@ -566,57 +564,54 @@ memory of every step that runs a tool in ``times.txt``.
 Open items
 ----------
 
-The partition passes sign-off on its tenth build, built from a clean ``build/`` with
-``make dec-final``: setup +3.5 ps at SS, hold +5.1 ps at FF, worst data slew 79.3 ps,
-worst register clock pin 38.6 ps at TT, port skew 35.5 ps, static drop 0.60% on ``VDD``
-and 0.48% on ``VSS``, DRC and LVS clean, and every one of our own checks passes on it,
-the clock pins at 48.7 ps at SS among them (*bhs_dec: tenth build, from a clean build/ at
-the current flow, full sign-off*). Its views are written from that database one corner a
-session, with the extracted parasitics read back.
+The partition's eleventh build, built from a clean ``build/`` with ``make dec-final``,
+passes every sign-off check but the electrical one: setup +6.1 ps at SS, hold +5.9 ps at
+FF, port skew 30.3 ps, static drop 0.66%, DRC and LVS clean, and every one of our own
+checks passes on it (*bhs_dec: eleventh build, the aged clock paths and 30 ps of setup
+uncertainty*). Three pins sit over the 80 ps slew limit at SS (84.9 ps at
+``place15201/A``), on long nets whose drivers are already on SLVT. Its views are written
+from that database one corner a session, with the extracted parasitics read back.
 
-The top is not signed off. Its fourteenth build, on the current RTL (review rows R24 to
-R27 in) and the tenth partition's views, went through routing, the ECO stage, GDS and a
-sign-off run of every check but DRC (*bhs_top: fourteenth build, from a clean build/ on
-the tenth partition's views*). There sign-off passes setup
-(+17.6 ps at SS), hold (+3.4 ps at FF) in both modes, electrical, LVS, routing, grid and
-the gate-level simulation, and fails the clocks check on port skew (below). Flat timing of both levels'
-netlists with sign-off's parasitics reads setup +6.5 ps at SS and hold +3.4 ps at FF,
-every clock pin is within 50 ps (worst 41.2 ps at SS), and the gate-level simulation
-passes all 24 runs. What is open:
+The top's fifteenth build, on the current RTL and grade and the eleventh partition's
+views, went through routing, the ECO stage, GDS and a sign-off run of every check but
+DRC (*bhs_top: fifteenth build, the mended RTL, the aged clock paths and channels under
+12 um*). There sign-off passes hold (+8.4 ps at FF) in both modes, electrical, port skew
+(42.9 ps at SS), LVS, routing, grid and the gate-level simulation (24 of 24 runs). Flat
+timing of both levels' netlists with sign-off's parasitics reads setup -21.6 ps at SS and
+hold +5.9 ps at FF, every clock pin is within 50 ps (worst 46.0 ps at SS), and the top
+grid's own drop is 0.766% on ``VDD`` and 0.614% on ``VSS``. What is open:
 
-.. list-table:: Open items of ``bhs_top`` (fourteenth build)
+.. list-table:: Open items of ``bhs_top`` (fifteenth build)
    :header-rows: 1
    :widths: 18 60 22
 
    * - item
      - figure
      - run
+   * - setup
+     - -21.6 ps at SS on four endpoints, in the flow's final report and in flat timing of
+       both levels: the enables of the fitter's and the histogram's clock gates, whose
+       launching registers are clocked about 213 ps after the gates and whose launch
+       branches are aged over their whole length
+     - *bhs_top: fifteenth build, the mended RTL, the aged clock paths and channels
+       under 12 um*
    * - clock trunk
-     - 89.4% of the trunk's 7,913.9 um on M6 and M7 against 90%. Short trunk nets
-       released to the signal layers (471.6 of the 842.1 um off M6 and M7) and nets
-       that load clock gates, which the router treats as leaves, take the rest; keeping
-       all short trunk nets on the clock layers stopped the twelfth top's detailed route
-       from converging
-     - *bhs_top: fourteenth build, from a clean build/ on the tenth partition's views*
-   * - port skew
-     - 89.7 ps at SS against 55.6 ps (5% of the period) at ``port_beats[6]_reg``, 10 of
-       the 363 port registers of ``clk`` over: the stream port's register slice is
-       clocked through four repeaters and a split leaf that the repair stages added at
-       global route, about 90 ps after the mean. Until it is mended, a chip team should
-       budget the stream input port with that skew
+     - 89.8% of the trunk's 8,436.5 um on M6 and M7 against 90%. Short trunk nets
+       released to the signal layers and nets that load clock gates, which the router
+       treats as leaves, take the rest; keeping all short trunk nets on the clock layers
+       stopped the twelfth top's detailed route from converging
      - same
    * - IR drop in sign-off
-     - 3.67% on ``VDD`` and 4.28% on ``VSS``: the sign-off command draws each
+     - 3.91% on ``VDD`` and 4.28% on ``VSS``: the sign-off command draws each
        partition's whole current at one node at its centre. Our own measurement with
-       the current spread along each partition's pins reads 0.620% and 0.614% for the
-       top grid, 1.22% and 1.10% with the partition's own drop
+       the current spread along each partition's pins reads 0.766% and 0.614% for the
+       top grid
      - same
    * - DRC
-     - not run on the fourteenth build (the top's DRC item takes about 3 hours). The
+     - not run on the fifteenth build (the top's DRC item takes about 3 hours). The
        third build broke M7.W.2 (M7 at most 640 nm across) 421 times at the M7 pads of
        the stacked vias to the partitions' supply pins; the grid script limits those
-       pads to 0.63 um since, and the fourteenth build's supply shapes on M7 are each at
-       most 0.63 um across, but no DRC run has judged the merged shapes
+       pads to 0.63 um since, but no DRC run has judged them
      - *bhs_top: complete sign-off run on the third build*
 
 Until DRC has run on the top, a chip team should run its own DRC over the block's GDS

@@ -453,3 +453,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (sign-off)
      - sign-off fails electrical only (3 slew pins, 84.9 ps at SS); own checks pass; 111 min synthesis to GDS
+   * - :doc:`top_route_fifteenth`
+     - bhs_top
+     - fifteenth build: mended RTL, aged clock paths and 30 ps, channels 11.880 to 11.976 um; ECO, GDS, sign-off without DRC
+     - -21.6 (sign-off)
+     - -44.3
+     - +8.4 (FF)
+     - 0 at global route
+     - not run in sign-off
+     - sign-off fails slack (4 clock-gate enables) and levels (partition's slew pins), IR tool row; port skew 42.9 ps passes; flat timing -21.6 / +5.9 ps; trunk 89.8%

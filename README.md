@@ -10,99 +10,86 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top routed (fourteenth build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_fourteenth.png)
+![bhs_top routed (fifteenth build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_fifteenth.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
 
 ## Status
 
-RTL freeze is declared at commit 6de522f, and a later change needs a reason from a
-report, a review or a failing test. The freeze follows the second review of the plan
-(review rows R18 to R23), which changed the decoding arithmetic (channel LLRs within 11,
-extrinsics within 5, so posteriors never clip) and the top's block boundaries (settings
-taken at a block's first beat). The partition's RTL has not changed since. The top's RTL
-changed first at commit b642d44, for review rows R24 and R25 from the first full pass
-through layout: the distributor checks `tlast` against its beat count and resynchronizes
-on it with a sticky framing error in STATUS[8], and a write with partial strobes is
-answered with SLVERR. Both benches passed there with coverage over 90% and the mutant bars met.
-It changed again for review row R26: register slices of two entries at both stream
-ports, so that the stream inputs no longer reach the distributor's and ranker's logic.
-The top's bench was revised for it: test=rstboth,framing checks `tready` at the port as
-the interfaces document now gives it, test=powerup judges the stream ports once the
-reset has acted, and the new test=slices stalls both slices. On that RTL sign-off's
-design, bench, coverage and mutant checks of the top pass: 12 of 12 bench runs, 98.5% of
-lines and 97.7% of branches, 28 of 30 mutants and 18 of 20 on control caught, and a
-codeword interval of 569 cycles. It changed last for review row R27, from the eleventh
-top's gate-level power-up run: the control clock's divider runs through a joint reset and
-restarts for one cycle as it ends, so the AXI4-Lite port takes its reset while the pins
-are held. The partition's RTL changed only in its assertions' start flag, which synthesis
-removes (the synthesized netlist is byte for byte the same).
+The design is not signed off. RTL freeze is at commit 6de522f, and every later change
+gives its reason in its commit message. The partition's RTL is that of the freeze. The
+top's RTL was last changed for three faults around block boundaries and the control
+reset: a block that reuses the previous block's wordline numbers now counts its own
+records (a record belongs to the block of its first final report), a held code-table
+write cut by a control reset is no longer issued with another address, and a
+statistics clear that was answered is carried out whole in the collector, fitter and
+ranker. On that RTL sign-off's function checks of the top pass (`signoff run
+signoff/bhs_top.toml --only lock,design,bench,coverage,mutants -j 3`, commit aa46093): 15
+of 15 bench runs in 55 s, 99.0% of lines and 98.3% of branches, 26 of 30 mutants and 18
+of 20 on control caught, and a codeword interval of 569 cycles.
 
-The partition is signed off. Its tenth build, made from an empty `build/` with `make
-dec-final` (the flow of its signed-off eighth build with the ECO stage's hold swaps,
-threads pinned at 10 through detailed route and 8 after), gave SIGNOFF PASS in a full
-`signoff run --record`, 28 checks passed
-([runs/dec_build_tenth.rst](runs/dec_build_tenth.rst)): setup +3.5 ps at SS, hold
-+5.1 ps at FF, static drop 0.60% on VDD and 0.48% on VSS, worst data slew 79.3 ps, worst
-register clock pin 38.6 ps at TT, port skew 35.5 ps, DRC and LVS clean. Every one of our
-own checks passes on it, the clock pins at 48.7 ps at SS among them (the eighth build
-missed by 0.5 ps there).
+The grade ages the cells of late clock paths as well as data by 4% at SS, with clock
+reconvergence pessimism removal at the common point, and the setup uncertainty is 30 ps
+at every corner (*Lengthwise-BHS specification*, section *Derates and uncertainty*).
+Both levels were built again on it from an empty `build/`.
 
-The top is not signed off, so the design is not signed off. Its fourteenth build (the
-R27 RTL, the tenth partition's views, now written with the extracted parasitics read
-back) was taken from the views through detailed route, the ECO stage, fill and GDS, and
-through a sign-off run of every check but DRC
-([runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst)). Sign-off passes 25 checks there: setup +17.6 ps at SS and
-hold +3.4 ps at FF in both modes, electrical, LVS (wells included), routing, grid,
-equivalence, the RTL match and the gate-level simulation (24 of 24 runs, both
-netlists). It fails the clocks check on port skew, 89.7 ps at SS against 55.6 ps at the
-stream port's register slice, whose clock branch picked up four repeaters and a split at
-global route (a pending row; the eleventh top passed it), and its IR item stays a
-`tool:` row.
-Our own checks pass on it but one: flat timing of both levels' netlists and sign-off's
-parasitics reads setup +6.5 ps at SS and hold +3.4 ps at FF (the eleventh top's
--38.8 ps of hold into the partitions' LLR inputs is gone, since the views now ask for
-the hold that the partition needs and the top's hold repair met it), every clock pin is
-within 50 ps (worst 41.2 ps at SS), and the clock trunk reads 89.4% on M6 and M7 against
-90%, which stays open. DRC was not run on it: the top's DRC item took most of the third
-top's 3 h 20 min, more than this session had left. Its IR item stays a `tool:` row (each
-partition's current drawn at one node), with our own measurement of the top grid beside
-it. The table gives each target of the specification against what the named run
-measured. Sign-off's figures of each full run are kept in `runs/signoff.csv`, which
-`signoff run --record` writes.
+The partition's eleventh build ([runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst),
+`make dec-final`, 111 min) passes 27 sign-off checks in a full `signoff run --record`:
+setup +6.1 ps at SS, hold +5.9 ps at FF, static drop 0.66%, port skew 30.3 ps, DRC and LVS
+clean. It fails the electrical check on three pins over the 80 ps slew limit at SS
+(84.9 ps at `place15201/A`), whose drivers the ECO stage had already put on SLVT, so the
+partition is not signed off on this build (a pending row). Every one of our own checks
+passes on it.
 
-No `make signoff` run from a clean checkout has completed. The stages it runs were run
-here one by one from an empty `build/` (the partition's flow and sign-off, the views, the
-top's flow, the top's sign-off without DRC, our own checks), and their measured times add
-to about 7 hours with the top's DRC: 97 min for the partition's flow, 117 min for the
-views and the top's flow (the partition's 36 min sign-off beside it), about 200 min for
-the top's sign-off with DRC, and about 30 min for our own checks. That is over the six
-hours that the plan allows `make signoff`, and the top's DRC alone, which checks a fifth
-of its 10 um windows, is about 3 hours of it.
+The top's fifteenth build ([runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst))
+holds that RTL, the new grade and a floorplan whose channels are 11.880 to 11.976 um. It
+was taken from the eleventh partition's views through detailed route, the ECO stage,
+fill and GDS in 112 min, and through a sign-off run of every check but DRC. Sign-off
+passes 24 checks there: hold (+8.4 ps at FF), electrical, port skew (42.9 ps at SS
+against 55.6 ps), LVS, routing, grid, equivalence, the RTL match and the gate-level
+simulation (24 of 24). It fails setup, fails its levels check because the partition's
+report fails, and its IR item stays a `tool:` row (each partition's current drawn at
+one node). Its clocks check failed only on the port-skew pending row of the fourteenth
+build, which is now removed. Setup misses at SS by 21.6 ps in the flow's final report, on the clock-gate enables of
+the fitter's and histogram's gates, whose launch branches (about 677 ps) are now aged
+over their whole length where the gates' clocks arrive near 464 ps. The miss stands in
+`signoff/pending` with its figure.
+
+Our own checks pass on it but two: flat timing of both levels reads the same setup miss
+(-21.6 ps at SS, hold +5.9 ps at FF), and the clock trunk reads 89.8% on M6 and M7
+against 90%. The channels, SLVT share, scan chains and shift, clock pins (worst 46.0 ps
+at SS), the reset check and the top grid's own drop (0.766% and 0.614%) pass. DRC was not
+run on it.
+
+No `make signoff` run from a clean checkout has completed. Its stages were run here one
+by one from an empty `build/`: 111 min for the partition's flow, 118 min for the views
+and the top's flow (the partition's 39 min sign-off beside it), 82 min for the top's
+sign-off without DRC, and about 3 hours more for the top's DRC, which checks a fifth of
+its 10 um windows. That is over the six hours that the plan allows `make signoff`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
-| bench runs | all pass | 15 of 15 at each level | sign-off runs of the tenth partition build (commit e347fac) and the fourteenth top (commit e347fac) |
-| line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.2% (`bhs_top`) | same runs |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 27 of 30 and 19 of 20 (`bhs_top`) | same runs |
-| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 86,825 placed in the tenth build | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 14,945 synthesized; 30,208 placed in sign-off's count, hold and repair buffers included (fourteenth build) | [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
-| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +3.5 ps at SS, hold +5.1 ps at FF (tenth build) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) |
-| setup and hold, routed top | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +17.6 ps at SS, hold +3.4 ps at FF (fourteenth build); flat timing of both levels (`checks/flat_timing.py` on sign-off's parasitics): setup +6.5 ps at SS, hold +3.4 ps at FF | [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
-| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 53.5% routed in the tenth build, reported beside it | `checks/utilization.py` on the tenth build |
-| channels between partitions | at most 12 um | channels at most 12 um (figure of the new layout pending) FIGURE-PENDING | `checks/channels.py` |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 267 (fourteenth build) | `checks/scan_chains.py` |
-| SLVT share | at most 25% of instances | 14.7% (`bhs_dec`, tenth build), 10.1% (`bhs_top`, fourteenth build) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition (tenth build): sign-off's electrical and clock checks pass (data 79.3 ps at SS, register clock pins 38.6 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 48.7 ps at SS, 42.7 ps at FF); top (fourteenth build): sign-off's electrical check passes (data 76.2 ps at SS) and its clock slew 37.6 ps at TT, and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 41.2 ps at SS, 37.9 ps at FF) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
-| global-route overflow | none, none in the central channel | partition 0 (tenth build); top 0 on every layer (fourteenth build) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
-| routing, DRC, LVS, grid | clean | partition (tenth build): sign-off passes routing, DRC (no marker outside the 15 rules that stock blocks break), LVS and grid; top (fourteenth build): sign-off passes routing (0 violations, opens or shorts), LVS and grid pass, DRC not run (third build: M7.W.2) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
-| static IR drop | at most 1% a rail at each level | partition 0.60% (VDD) and 0.48% (VSS), in sign-off's run; top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.67% and 4.28% in sign-off's run of the fourteenth build, with each partition's current drawn at one node (a `tool:` row), and 0.620% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` on the fourteenth build with each partition's current spread along its supply pins (with the partition's own drop, 1.22% and 1.10% against the two levels' 2%) | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
-| port skew | at most 5% of the period | partition: 35.5 ps at SS against 55.6 ps, in sign-off's run; top (fourteenth build): sign-off's clocks check fails: 89.7 ps at SS against 55.6 ps at `port_beats[6]_reg`, 10 of 363 port registers over (a pending row); `ctl_clk` ports 50.8 ps against 111.1 ps | [runs/dec_build_tenth.rst](runs/dec_build_tenth.rst), [runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 93.2% on M5 and M6 (`bhs_dec`, tenth build), 89.4% on M6 and M7 (`bhs_top`, fourteenth build) | `checks/clock_trunk.py` |
-| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance) | `checks/scan_shift.py` |
+| bench runs | all pass | 15 of 15 at each level | sign-off runs of the eleventh partition build (commit e703edf) and the fifteenth top (commit dda5276) |
+| line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.0% and 98.3% (`bhs_top`) | same runs |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 26 of 30 and 18 of 20 (`bhs_top`) | same runs |
+| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 88,392 placed in the eleventh build | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 17,764 synthesized; 33,972 placed in sign-off's count, hold and repair buffers included (fifteenth build) | [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +6.1 ps at SS, hold +5.9 ps at FF (eleventh build) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) |
+| setup and hold, routed top | 0 | missed: sign-off fails setup at SS by 21.6 ps on four clock-gate enable paths (a pending row) and passes hold, +8.4 ps at FF (fifteenth build); flat timing of both levels (`checks/flat_timing.py` on sign-off's parasitics): setup -21.6 ps at SS, hold +5.9 ps at FF | [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 54.4% routed in the eleventh build, reported beside it | `checks/utilization.py` on the eleventh build |
+| channels between partitions | at most 12 um | 11.880 to 11.976 um (fifteenth build) | `checks/channels.py` |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 292 (fifteenth build) | `checks/scan_chains.py` |
+| SLVT share | at most 25% of instances | 14.5% (`bhs_dec`, eleventh build), 10.3% (`bhs_top`, fifteenth build) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition (eleventh build): missed, sign-off's electrical check finds 3 pins over 80 ps at SS (84.9 ps at `place15201/A`, a pending row); its clock slew passes (34.5 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 42.1 ps at SS, 33.2 ps at FF); top (fifteenth build): sign-off's electrical check passes (data 77.5 ps at SS) and its clock slew 33.8 ps, and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 46.0 ps at SS, 33.1 ps at FF) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| global-route overflow | none, none in the central channel | partition 0 (eleventh build); top 0 on every layer (fifteenth build) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| routing, DRC, LVS, grid | clean | partition (eleventh build): sign-off passes routing, DRC (no marker outside the 14 rules that stock blocks break), LVS and grid; top (fifteenth build): sign-off passes routing (0 violations), LVS and grid, DRC not run (third build: M7.W.2) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| static IR drop | at most 1% a rail at each level | partition 0.66%, in sign-off's run (eleventh build); top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.91% and 4.28% in sign-off's run of the fifteenth build, with each partition's current drawn at one node (a `tool:` row), and 0.766% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` with each partition's current spread along its supply pins | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
+| port skew | at most 5% of the period | partition 30.3 ps, top 42.9 ps, at SS against 55.6 ps, in sign-off's runs of the eleventh and fifteenth builds | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 92.7% on M5 and M6 (`bhs_dec`, eleventh build), 89.8% on M6 and M7 (`bhs_top`, fifteenth build, missed) | `checks/clock_trunk.py` |
+| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance), on the eleventh and fifteenth builds | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures. One own negative run is a
 known miss: the two-state power-up bench run does not fail on a copy of the RTL that
@@ -111,30 +98,32 @@ control_release`), so CI leaves that break out. The four-state reset check does 
 that copy, and `make sim-checks-negative` runs it.
 
 Mutants that survive stand here until a better test catches them, or with the reason
-that none can. On commit 3f5be40 the partition's draw catches 26 of 30 and 19 of 20 on
-control, and the top's 28 of 30 and 19 of 20. Two survivors of the earlier runs now
-have tests. A layer of 57 circulants must end each decoder's codeword in a table error
-(partition run test=illegal, top run test=collide,longlayer), which catches
-`position == 55` stuck at 0 in the sequencer of `u_dec0`. The top's test=reduced now
-also streams codewords that fail only in layers 0 to 3, which sit in the first two
-load-order slots of every column, so a wrong reading of the valid bit of slots 0 and 1
-fails run test=rstctl,reduced as the reading of slots 2 and 3 did. These steps add about
-1 us of simulated time to the partition's test=illegal and 13 us to the top's runs
-(test=collide,longlayer from 39 to 45 us, test=rstctl,reduced from 66 to 73 us), about
-0.7 s a pass of the top bench.
+that none can. The partition's draw (its eleventh build's sign-off) catches 26 of 30 and
+19 of 20 on control, and the top's (commit aa46093) 26 of 30 and 18 of 20. Two of the
+top's survivors are in the RTL of the last change. By our reading of the RTL neither
+changes anything at the ports, which is reasoning and not a proof:
 
-The top's RTL of review row R27 (the divider runs through a joint reset) leaves one more
-survivor in the top's draw, run at commit aa2c9a8 (`signoff run --only
-lock,design,bench,coverage,mutants`: 15 of 15 bench runs, 99.1% of lines and 98.2% of
-branches, 27 of 30 mutants and 19 of 20 on control caught): `divider_started == 3'd7`
-stuck at 1 into `u_clk.ctl_reset_done`, so the core reset no longer waits for the control
-domain's. In a two-state simulation the control domain takes its reset during every
-joint reset, because the divider now runs through it, so no port can show the change.
-In a four-state simulation the control registers are unknown until the divider restarts
-at the release, and the core then acts on them: our four-state reset check
-(`checks/reset_xprop.py`) fails on a copy of the RTL with this change (`s_axis_soft_tready`
-unknown at cycle 10 after a joint release), and `make sim-checks-negative` runs that copy.
-The bench itself still lets it through, which we list as a weakness of the two-state draw.
+- Top, `u_fit`: `~clear_done` stuck at 0 in `clear_pending`. The fitter then starts a
+  clear one cycle later, from its own flag, which is set in the request's first cycle.
+  The control domain issues no window while a clear is busy, a store in that cycle is
+  wiped by the clear, and the fit's hand-off to the ranker is held by `clear_request`.
+- Top, `u_fit`: the match of the capture step inverted in the logic of `window_ack`
+  alone. A FIT read is then acknowledged from the idle step on, up to two `clk` cycles
+  before its data is captured, and a write up to three cycles before it is stored. The
+  control domain samples the acknowledge on `ctl_clk` and takes the read data at its
+  next edge, and a further access needs a new AXI4-Lite transaction, so neither is seen.
+  The bench's test=extreme,fitwindow, which writes and reads FIT words through the
+  window, fails on a copy of the RTL whose fitter takes reads for writes, but not on
+  this one.
+
+The top's RTL of review row R27 (the divider runs through a joint reset) leaves a
+survivor that the two-state bench cannot catch: `divider_started == 3'd7` stuck at 1
+into `u_clk.ctl_reset_done`, so the core reset no longer waits for the control domain's.
+In a two-state simulation the control domain takes its reset during every joint reset,
+because the divider runs through it, so no port can show the change. Our four-state
+reset check (`checks/reset_xprop.py`) fails on a copy of the RTL with this change
+(`s_axis_soft_tready` unknown at cycle 10 after a joint release), and `make
+sim-checks-negative` runs that copy. We list it as a weakness of the two-state draw.
 
 By our reading of the RTL, each of the eight older survivors changes nothing at the ports
 under a legal input. That is reasoning and not a proof: sign-off's own analysis of a
@@ -171,14 +160,14 @@ survivor stops with "the design is too large", and no formal check of ours was r
   prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
   extrinsics within 5), so the stale value is never used.
 
-What is open, all at the top: the port skew at the stream port's register slice (89.7 ps
-at SS against 55.6 ps), the clock trunk share (89.4% against 90%), DRC (not run on the
-fourteenth build), the IR item (a `tool:` row, with our own measurement passing),
-proofs for the eight older surviving mutants and the two-state bench's blindness to the
-new one, and a `make signoff` run from a clean checkout, which by the measured stage
-times takes about 7 hours. `signoff/pending` lists each with its figure, cause and
-attempts. Figures in this file come from the runs named in the table; the layout
-pictures are those runs' own.
+What is open: at the top, setup at SS (-21.6 ps on four clock-gate enables), the clock
+trunk share (89.8% against 90%), DRC (not run on the fifteenth build), the IR item (a
+`tool:` row, with our own measurement passing) and its levels check; at the partition,
+three slew pins (84.9 ps at SS against 80 ps); proofs for the surviving mutants and the
+two-state bench's blindness to the divider's; and a `make signoff` run from a clean
+checkout. `signoff/pending` lists each with its figure, cause and attempts. Figures in
+this file come from the runs named in the table; the layout pictures are those runs'
+own.
 
 ## Layout of the repository
 
@@ -213,8 +202,8 @@ top-final` builds the routed partition's views and takes the top to its GDS. `ma
 signoff` runs both and `signoff run` on each level (the partition's beside the top's
 flow), then the project's own checks (`make own-checks sim-checks`), and writes each
 part's wall time to `build/signoff/times.txt`; by the stage times measured in
-[runs/dec_build_tenth.rst](runs/dec_build_tenth.rst) and
-[runs/top_route_fourteenth.rst](runs/top_route_fourteenth.rst) it takes about 7 hours,
+[runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) and
+[runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) it takes about 7 hours,
 and it is not part of CI. `make handoff` writes the hand-off views of both levels from
 their final databases into `build/handoff/LEVEL` with a manifest of checksums; it starts
 no flow stage. `make dec-gpl`
@@ -246,29 +235,9 @@ divider (stopped for the whole joint reset, never restarted at its end), on whic
 power-up run must fail. `.ci/run` installs what these use and calls `make ci`.
 The steps run side by side in lanes (`mk/ci.mk`): the partition flow keeps its threads at
 full priority and the function checks run niced beside it, and each step's verdict and
-wall time go to `build/ci/results.txt`. From a clean clone of commit a8813a3, `.ci/run`
-took 32 min with all nine steps passing, on a machine that was not idle (the partition's
-detailed route held 8 of its 15 cores); the longest steps were the partition flow
-(26.5 min) and the function checks (about 25 min each). On the otherwise idle machine,
-from a clean clone of commit 84004c6, it took 25 min 16 s with all nine steps passing:
-the partition flow 20.6 min, then the early partition run 4.6 min beside the targets and
-negatives; the top's function checks took 15.2 min and the partition's 8.7 min beside
-the flow. The partition flow through global placement (placement alone about 17 min) is
-what keeps it over 20 minutes. The latest timing, from a clean clone of commit c985991
-with nothing else running, took 22 min 56 s with all nine steps passing: the partition
-flow 18.3 min, the top's function checks 13.8 min beside it, then the early partition
-run 4.5 min. From a clean clone of commit 3f42643 (the top RTL of review row R26), with two
-sign-off runs of the partition beside it, it took 25 min 24 s with all nine steps passing. The landing of commit ae82044 reported
-its CI run, on a clean clone, as passing in 685 s (11 min 25 s), and that of commit
-8a4b77d in 743 s (12 min 23 s); we have no breakdown of those runs' steps. From a clean clone of commit b5447ec, with
-an empty HOME and nothing else running, `.ci/run` took 757 s (12 min 37 s) with all
-nine steps passing (`build/ci/results.txt`): the partition flow 618 s, the top's function
-checks 542 s and the partition's 397 s beside it, then the early partition run 136 s,
-the bench negatives 132 s, the early top run 67 s, the negatives 22 s, the targets 15 s
-and the model tests 3 s. From a clean clone of commit ec81292 (review row R27 and its bench), with an empty
-HOME and the partition's global-route stage running beside it (load average about 2 of
-15 cores), `.ci/run` took 731 s (12 min 11 s) with all nine steps passing: the
-partition flow 594 s, the top's function checks 552 s and the partition's 420 s, the
-bench negatives 220 s (now four breaks), the early partition run 132 s, the early top
-run 73 s, the negatives 20 s, the targets 10 s and the model tests 3 s. From a clean clone of commit 07a4675, with an empty HOME and nothing else
-running, `.ci/run` took 754 s (12 min 34 s) with all nine steps passing.
+wall time go to `build/ci/results.txt`. From a clean clone of commit 2c077c5, with an
+empty HOME and the top's sign-off running beside it, `.ci/run` took 15 min 40 s with all
+nine steps passing: the partition flow 756 s, the top's function checks 734 s and the
+partition's 495 s beside it, the bench negatives 307 s, the early partition run 180 s,
+the early top run 98 s, the negatives 29 s, the targets 12 s and the model tests 4 s. On
+an otherwise idle machine the runs of earlier commits took 12 to 13 minutes.
