@@ -471,7 +471,8 @@ the byte.
      - CODEWORDS_DONE
      - RO
      - 0
-     - final reports taken since reset or clear
+     - final reports taken since reset or clear, not counting those of codewords
+       taken before the clear
    * - 0x0024
      - BLOCKS_DONE
      - RO
@@ -532,7 +533,8 @@ error during the clear sets it again. The outstanding count of a wordline is the
 codewords-done fields of its histogram word while the word belongs to the current
 block (see *Lengthwise-BHS specification*, section *Statistics, fit and ranking*). A
 HIST write makes the word the block's own, so it changes the count and later reports
-build on the written values.
+build on the written values. A HIST write made after a block setting and before that
+block's first beat belongs to the new block.
 
 .. list-table:: Windows
    :header-rows: 1
@@ -771,7 +773,7 @@ completely read before the bad one, and then sends the final report.
 
 The counts are defined in *Lengthwise-BHS specification*, section *Decoding
 arithmetic*. Report words stay inside the top. The collector uses them for the
-statistics, and CODEWORDS_DONE counts the final reports.
+statistics, and CODEWORDS_DONE counts the final reports that reach the histogram.
 
 
 Shared resources and order
@@ -803,9 +805,10 @@ Shared resources and order
      - Updates, fits and window accesses wait until the clear has finished. A clear
        that meets a block report still in the ranker waits until the report has
        reached the report slice. A report already in the slice is kept and sent
-       after the clear. The clear drops an unfinished block, so a new block that
-       waits behind it starts once the clear has finished and every codeword taken
-       earlier has been counted.
+       after the clear. The clear drops an unfinished block and the reports of
+       every codeword taken before it, so a new block that waits behind it starts
+       once the clear has finished and every codeword taken earlier has been
+       counted.
    * - code-table or MAX_ITER write while decoding
      - The write is held until all four decoders are idle. Running codewords finish
        on the old table, and the next codeword uses the new one.
@@ -814,11 +817,14 @@ Shared resources and order
    * - AXI4-Lite read and write of one register together
      - The order is free. The read returns the old or the new value.
 
-A report of a codeword whose wordline has already been fitted in its block (more
-codewords than CW_PER_READ at one offset) still updates the histogram but does not
-start a second fit. The first final report of the wordline in a later block starts its
-histogram word again (*Lengthwise-BHS specification*, section *Statistics, fit and
-ranking*).
+Every codeword belongs to the block in which its first beat was taken. A report of a
+codeword whose wordline has already been fitted in its block (more codewords than
+CW_PER_READ at one offset) still updates the histogram but does not start a second
+fit, also when it lands after its block has been reported. The first final report of
+the wordline in a later block starts its histogram word again. Reports of codewords
+taken before a statistics clear are dropped when they land, and change neither the
+memories nor CODEWORDS_DONE (*Lengthwise-BHS specification*, section *Statistics, fit
+and ranking*).
 
 
 Resets

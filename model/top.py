@@ -154,21 +154,23 @@ class BlockWaits(Exception):
 class Statistics:
     """State of the collector, fitter and ranker after a clear, fed with report words.
 
-    A wordline's record belongs to the block of its first final report. The
-    first final report of a later block clears its eight offsets before it is
-    added, so a wordline used again by a later block holds that block's reports
-    alone, while an extra report within the block adds to the record and starts
-    no second fit. A block ends when its wordlines_per_block-th wordline is
-    fitted, and its fitted wordlines then leave it, while a record that the next
-    block's first reports started stays. The fitted-shift word keeps the previous
-    fit until the new one.
-    Construction (a clear or a core reset) leaves no record in the block.
+    Every codeword belongs to the block in which its first beat was taken, and a
+    block starts at the first beat after a settings write or after construction
+    (a core reset). A wordline's record belongs to the block of its first final
+    report. The first final report of a later block clears its eight offsets
+    before it is added, so a wordline used again by a later block holds that
+    block's reports alone. A report of the record's own block adds to it, also
+    after the block has been reported, and an extra report starts no second fit.
+    Blocks that follow one another without a settings write share their records.
+    A HIST window write belongs to the current block, or to the next one while
+    its start is pending. A clear drops the codewords taken before it, and their
+    reports change nothing but the count of codewords in flight. The fitted-shift
+    word keeps the previous fit until the new one.
 
     Wordlines are fitted in the order their last final report arrives, and a
     block closes when its wordlines_per_block wordlines have been fitted. The
     four settings fields are the registers. A block uses the values sampled by
-    start_codeword at its first beat, which is the first beat after a settings
-    write or after construction (a core reset).
+    start_codeword at its first beat.
     """
 
     codewords_per_read: int = 1
@@ -182,7 +184,8 @@ class Statistics:
     trajectory: dict = field(default_factory=dict)
     fitted: dict = field(default_factory=dict)
     current_records: set = field(default_factory=set)
-    fitted_records: set = field(default_factory=set)
+    next_records: set = field(default_factory=set)
+    epoch: int = 0
     ranked: RankedList = field(default_factory=RankedList)
     block: Block = field(default_factory=Block)
     block_reports: list = field(default_factory=list)
@@ -210,21 +213,46 @@ class Statistics:
         return self.in_flight == 0 and self.block.fitted == 0
 
     def start_codeword(self):
-        """First beat of a codeword taken from the stream."""
+        """First beat of a codeword taken from the stream, which returns its clear epoch."""
         if self.start_pending:
             if not self.scored():
                 raise BlockWaits(f"{self.in_flight} codewords in flight, "
                                  f"{self.block.fitted} wordlines of the open block fitted")
             self.active = self.registers()
             self.start_pending = False
+            self.current_records = self.next_records
+            self.next_records = set()
         self.in_flight += 1
+        return self.epoch
+
+    def clear(self):
+        """Statistics clear: the codewords in flight stay counted, and their reports are dropped."""
+        in_flight = self.in_flight
+        settings = (self.codewords_per_read, self.wordlines_per_block, self.block_number,
+                    self.refresh_threshold)
+        active, start_pending, epoch = self.active, self.start_pending, self.epoch
+        self.__init__(*settings, active=active, start_pending=start_pending)
+        self.in_flight = in_flight
+        self.epoch = epoch + 1
+
+    def write_histogram(self, wordline, offset, record):
+        """HIST window write, which makes the word the block's own."""
+        self.records(wordline)[offset] = record
+        self.current_records.add(wordline)
+        if self.start_pending:
+            self.next_records.add(wordline)
 
     def records(self, wordline):
         return self.histogram.setdefault(wordline, [Record() for _ in range(OFFSETS)])
 
-    def take(self, word):
+    def take(self, word, epoch=None):
+        """A report word of the codeword that start_codeword gave the epoch (None: the current one)."""
         fields = decoder.describe(word)
         wordline, offset, index = split_tag(fields["tag"])
+        if epoch is not None and epoch != self.epoch:
+            if fields["kind"] != "pass":
+                self.in_flight = max(self.in_flight - 1, 0)
+            return
         if fields["kind"] == "pass":
             if fields["layer"] == 11 and offset == 0 and index == 0:
                 old = self.trajectory.get(wordline, [0, 0, 0, 0])
@@ -234,6 +262,7 @@ class Statistics:
             self.histogram[wordline] = [Record() for _ in range(OFFSETS)]
             self.current_records.add(wordline)
         records = self.histogram[wordline]
+        before = records[offset].done
         records[offset] = histogram_update(records[offset], fields["status"],
                                            fields["iterations"], fields["corrected"])
         self.codewords_done += 1
@@ -241,11 +270,10 @@ class Statistics:
 
         # offset reaching its count completes the wordline
         wanted = self.active.codewords_per_read
-        if records[offset].done == wanted and all(r.done >= wanted for r in records):
+        if before != wanted and records[offset].done == wanted and all(r.done >= wanted for r in records):
             self._fit(wordline)
 
     def _fit(self, wordline):
-        self.fitted_records.add(wordline)
         result = fit(self.records(wordline))
         self.fitted[wordline] = result
         block = self.block
@@ -259,8 +287,6 @@ class Statistics:
             block.worst_error = error
             block.worst_shift = result.shift
         if block.fitted == self.active.wordlines_per_block:
-            self.current_records -= self.fitted_records
-            self.fitted_records.clear()
             self._close_block()
 
     def _close_block(self):

@@ -427,16 +427,14 @@ def histogram_value(records):
     return sum(r.word() << (32 * o) for o, r in enumerate(records))
 
 
-@pytest.mark.parametrize("settings_write", [True, False], ids=["block_8", "no_settings_write"])
-def test_wordline_used_again_starts_its_record_again(settings_write):
+def test_wordline_used_again_starts_its_record_again():
     stats = top.Statistics(1, 1, 7, 0x10000)
     final_reports(stats, 174, 40)
     first_fit = top.fit(reported_records(40))
     assert stats.fitted_word(174) == first_fit.word()
 
     # first report of the next block alone, fit kept
-    if settings_write:
-        stats.write_settings(block_number=8)
+    stats.write_settings(block_number=8)
     final_reports(stats, 174, 25, [0])
     assert stats.histogram_word(174) == histogram_value(reported_records(25, [0]))
     assert stats.fitted_word(174) == first_fit.word()
@@ -446,7 +444,78 @@ def test_wordline_used_again_starts_its_record_again(settings_write):
     assert stats.histogram_word(174) == histogram_value(records)
     assert stats.fitted_word(174) == top.fit(records).word()
     assert stats.blocks_done == 2 and stats.codewords_done == 16
-    numbers = [pair[0] >> 48 for pair in stats.block_reports]
-    assert numbers == ([7, 8] if settings_write else [7, 7])
+    assert [pair[0] >> 48 for pair in stats.block_reports] == [7, 8]
     assert [(pair[0] >> 16) & 0xFFFFFFFF for pair in stats.block_reports] == [40, 25]
     assert all(pair[1] >> 56 == 174 and (pair[1] >> 41) & 0x1FF == 1 for pair in stats.block_reports)
+
+
+def test_reuse_without_settings_write_adds_to_the_record():
+    stats = top.Statistics(1, 1, 7, 0x10000)
+    final_reports(stats, 174, 40)
+    final_reports(stats, 174, 25, [0])
+    records = reported_records(40)
+    records[0] = top.histogram_update(records[0], decoder.STATUS_SUCCESS, 1, 25 + 10)
+    assert stats.histogram_word(174) == histogram_value(records)
+    assert stats.blocks_done == 1 and stats.block.fitted == 0
+
+
+def failed_report(stats, wordline, offset, index, corrected, epoch=None):
+    tag = top.make_tag(wordline, offset, index)
+    stats.take(decoder.final_word(tag, decoder.STATUS_FAILURE, 7, corrected, 40), epoch)
+
+
+def test_late_report_adds_to_its_own_block():
+    stats = top.Statistics(1, 1, 5, 0)
+    final_reports(stats, 156, 12)
+    stats.start_codeword()
+    assert stats.blocks_done == 1
+    stats.write_settings(block_number=6)
+    with pytest.raises(top.BlockWaits):
+        stats.start_codeword()
+
+    # the extra codeword lands after block 5 was reported
+    failed_report(stats, 156, 6, 1, 101)
+    records = reported_records(12)
+    records[6] = top.histogram_update(records[6], decoder.STATUS_FAILURE, 7, 101)
+    assert stats.histogram_word(156) == histogram_value(records)
+    assert stats.codewords_done == 9 and stats.blocks_done == 1
+
+    final_reports(stats, 156, 3)
+    assert stats.histogram_word(156) == histogram_value(reported_records(3))
+    assert stats.fitted_word(156) == top.fit(reported_records(3)).word()
+    assert stats.block_reports[1][0] >> 48 == 6
+    assert (stats.block_reports[1][1] >> 25) & 0xFFFF == 0
+
+
+def test_clear_drops_the_reports_of_codewords_in_flight():
+    stats = top.Statistics(1, 1, 5, 0)
+    epochs = [stats.start_codeword() for _ in range(top.OFFSETS)]
+    for offset in range(4):
+        failed_report(stats, 249, offset, 0, 300, epochs[offset])
+    stats.clear()
+    stats.write_settings(block_number=6)
+    with pytest.raises(top.BlockWaits):
+        stats.start_codeword()
+    for offset in range(4, top.OFFSETS):
+        failed_report(stats, 249, offset, 0, 300, epochs[offset])
+    assert stats.codewords_done == 0 and stats.histogram_word(249) == 0
+
+    final_reports(stats, 249, 8)
+    assert stats.histogram_word(249) == histogram_value(reported_records(8))
+    assert len(stats.block_reports) == 1 and stats.block_reports[0][0] >> 48 == 6
+    assert (stats.block_reports[0][1] >> 25) & 0xFFFF == 0
+    assert stats.fitted_word(249) == top.fit(reported_records(8)).word()
+
+
+def test_window_write_before_the_first_beat_goes_to_the_next_block():
+    stats = top.Statistics(1, 1, 7, 0x10000)
+    final_reports(stats, 40, 10)
+    stats.write_settings(block_number=8)
+    preset = top.Record(500, 1, 0, 2)
+    stats.write_histogram(41, 3, preset)
+    final_reports(stats, 41, 20, [o for o in range(top.OFFSETS) if o != 3])
+    records = reported_records(20)
+    records[3] = preset
+    assert stats.histogram_word(41) == histogram_value(records)
+    assert stats.fitted_word(41) == top.fit(records).word()
+    assert stats.blocks_done == 2
