@@ -73,10 +73,10 @@
       "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy,reuse,cutclear",
       "+test=backpressure,slices",
-      "+test=collide,longlayer",
+      "+test=collide,longlayer,lateextra",
       "+test=extreme,fitwindow",
       "+test=rank,strobes",
-      "+test=blockswitch"
+      "+test=blockswitch,clearflight"
     ]
   },
   "spec": "doc/specification.rst",

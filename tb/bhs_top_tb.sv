@@ -433,6 +433,11 @@ module bhs_top_tb;
     wait (!write_busy);
     response = write_response;
     cycles = write_cycles;
+
+    // block settings written
+    if (response === OKAY && strobe == 4'hF && (address == CW_PER_READ_ADDR || address == WL_PER_BLOCK_ADDR ||
+                                                address == BLOCK_NUMBER_ADDR || address == THRESHOLD_ADDR))
+      expect_block_settings();
   endtask
 
   task automatic axil_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response);
@@ -729,14 +734,17 @@ module bhs_top_tb;
   // The bench keeps its own copy of the histogram, trajectory and fitted-shift
   // words, the block under way and the ranked list, updated from the pool's
   // expected final reports in the order the runs expect the codewords to end.
-  // A wordline's histogram word belongs to the block of its first final
-  // report, or of a HIST write, and starts again from zero at the first report
-  // of a later block. When a block ends, its fitted wordlines leave it.
+  // A block starts with the first codeword after a block-settings write, a
+  // statistics clear or a core reset, and blocks with no settings write
+  // between them share their histogram words. A word belongs to the block of
+  // its first final report, or of a HIST write, and starts again from zero at
+  // the first report of a later block. Reports of its own block add to it
+  // even after the wordline was fitted, and only the report that brings an
+  // offset to exactly CW_PER_READ can start a fit.
   logic [31:0] exp_hist [WORDLINES][8];
   logic [63:0] exp_traj [WORDLINES];
   logic [63:0] exp_fit [WORDLINES];
   bit          exp_touched [WORDLINES];
-  bit          exp_fitted [WORDLINES];
   bit          exp_member [WORDLINES];
   int          exp_codewords;
   int          exp_blocks;
@@ -763,7 +771,6 @@ module bhs_top_tb;
       exp_traj[w] = '0;
       exp_fit[w] = '0;
       exp_touched[w] = 1'b0;
-      exp_fitted[w] = 1'b0;
       exp_member[w] = 1'b0;
     end
     exp_codewords = 0;
@@ -781,10 +788,8 @@ module bhs_top_tb;
 
   // core reset: memories stay, counters, the block under way and the list go
   function automatic void expect_core_reset();
-    for (int w = 0; w < WORDLINES; w++) begin
-      exp_fitted[w] = 1'b0;
+    for (int w = 0; w < WORDLINES; w++)
       exp_member[w] = 1'b0;
-    end
     exp_codewords = 0;
     exp_blocks = 0;
     block_fitted = 0;
@@ -865,7 +870,6 @@ module bhs_top_tb;
     shift = 6'(4 * best + q);
     best_error = error[best] > 24'hFFFFFF ? 24'hFFFFFF : 24'(error[best]);
     exp_fit[wordline] = {8'(failed), best_error, 23'd0, 3'(best), shift};
-    exp_fitted[wordline] = 1'b1;
 
     // block under way
     block_fitted = block_fitted + 1;
@@ -886,11 +890,6 @@ module bhs_top_tb;
       exp_report.push_back({exp_block_number, 32'(block_score), 5'(position), action, 9'd0});
       exp_report.push_back({8'(block_worst), block_worst_shift, 9'(block_fitted), 16'(block_failed), 25'd0});
       exp_blocks = exp_blocks + 1;
-      for (int w = 0; w < WORDLINES; w++)
-        if (exp_fitted[w]) begin
-          exp_fitted[w] = 1'b0;
-          exp_member[w] = 1'b0;
-        end
       block_fitted = 0;
       block_score = 0;
       block_failed = 0;
@@ -898,6 +897,12 @@ module bhs_top_tb;
       block_worst = -1;
       block_worst_error = -1;
     end
+  endfunction
+
+  // a write of a block setting: no word belongs to the next block yet
+  function automatic void expect_block_settings();
+    for (int w = 0; w < WORDLINES; w++)
+      exp_member[w] = 1'b0;
   endfunction
 
   // a HIST window write makes the word the current block's
@@ -911,6 +916,7 @@ module bhs_top_tb;
     logic [31:0] record;
     int sum;
     bit complete;
+    bit reached;
 
     if (!exp_member[wordline]) begin
       for (int o = 0; o < 8; o++)
@@ -920,6 +926,7 @@ module bhs_top_tb;
     record = exp_hist[wordline][offset];
     sum = record[15:0] + pool_corrected[p];
     record[15:0] = sum > 65535 ? 16'hFFFF : 16'(sum);
+    reached = record[19:16] == 4'(exp_cw_per_read - 1);
     if (record[19:16] != 4'hF)
       record[19:16] = record[19:16] + 4'd1;
     if (pool_status[p] != 0 && record[23:20] != 4'hF)
@@ -938,7 +945,7 @@ module bhs_top_tb;
             exp_traj[wordline][16 * (f - 1) +: 16] = 16'(pool_end_unsat[p][i]);
     end
 
-    complete = !exp_fitted[wordline];
+    complete = reached;
     /*verilator unroll_disable*/
     for (int o = 0; o < 8; o++)
       if (exp_hist[wordline][o][19:16] < exp_cw_per_read)
@@ -1289,6 +1296,8 @@ module bhs_top_tb;
         "reuse": fork run_reuse(); join
         "cutwrite": fork run_cutwrite(); join
         "cutclear": fork run_cutclear(); join
+        "lateextra": fork run_lateextra(); join
+        "clearflight": fork run_clearflight(); join
         default: begin
           $display("BENCH FAIL: unknown test %s", tests[i]);
           $fatal(1, "unknown test");
@@ -1616,8 +1625,7 @@ module bhs_top_tb;
     if (!((response === OKAY && data === exp_hist[40][0]) || (response === SLVERR && data === 0)))
       fail($sformatf("HIST[40][0] read right after the core reset: %b %08h", response, data));
 
-    // memories kept, core counters and the ranked list cleared; the clear
-    // lands long before the new codeword's final report
+    // memories kept, core counters and the ranked list cleared
     expect_core_reset();
     check_wordline(40);
     reg_expect(CODEWORDS_DONE_ADDR, 32'd0, "CODEWORDS_DONE after the core reset");
@@ -1625,13 +1633,20 @@ module bhs_top_tb;
     reg_expect(RANK_ADDR, 32'd0, "RANK_BLOCK[0] after the core reset");
     if (rpt_word.size() != 0)
       fail("the block report held back at the core reset came out after it");
+
+    // The codeword taken at the release is still decoding when the clear
+    // begins, so its report is dropped, and offset 7 is read again with
+    // another codeword.
     clear_statistics();
-    expect_final(p_iter4, 42, 7, 0);
+    reg_read(STATUS_ADDR, data);
+    if (data[3:0] === 4'hF)
+      fail($sformatf("STATUS %08h after the clear: test setup expects the codeword taken at the release still decoding", data));
     reg_expect(LLR_ADDR + 16'(4 * (8 * 6 + 3)), 32'h05, "LLR[6][3] after the core reset");
     reg_write(LLR_ADDR + 16'(4 * (8 * 6 + 3)), {26'd0, DEFAULT_LLR[6 * 3 +: 6]});
     /*verilator unroll_disable*/
     for (int o = 0; o < 7; o++)
       send(order[o + 1], 42, o, 0);
+    send(p_iter3 + 1, 42, 7, 0);
     wait_codewords(8);
     $display("first codeword after the core reset taken %0d cycles after the release",
              soft_first_cycle[started] - reset_cycles);
@@ -1654,7 +1669,9 @@ module bhs_top_tb;
     logic read_done;
     longint released_at;
     int order [8];
+    int first;
     int started;
+    int taken;
 
     configure(1, 1, 16'h00C7, 32'h00000300);
     reg_write(MAX_ITER_ADDR, 32'd3);
@@ -1663,10 +1680,11 @@ module bhs_top_tb;
     clear_statistics();
     stream(1'b1);
     order = '{p_iter2, p_iter3, p_random, p_iter1, p_random + 1, p_iter3 + 1, p_zero + 1, p_iter4};
+    first = soft_started;
     /*verilator unroll_disable*/
     for (int o = 0; o < 7; o++)
-      send(order[o], 50, o, 0);
-    wait (soft_started == 4);
+      soft_send(order[o], 8'd50, 3'(o), 4'd0, 0);
+    wait (soft_started == first + 4);
     step(100);
 
     // a window read under way is dropped without a response
@@ -1720,11 +1738,27 @@ module bhs_top_tb;
     step(300);
     if (soft_started != started)
       fail("a codeword started while stream enable was 0 after the control reset");
+
+    // The codewords taken before the reset end block C7 unfinished. The
+    // settings written since start a new block, which takes the rest of the
+    // queue and reads the other offsets again, so its first report starts
+    // word 50 again.
+    taken = started - first;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < taken; o++)
+      expect_final(order[o], 50, o, 0);
     reg_write(WL_PER_BLOCK_ADDR, 32'd1);
     reg_write(BLOCK_NUMBER_ADDR, 32'h00C7);
+    /*verilator unroll_disable*/
+    for (int o = taken; o < 7; o++)
+      expect_final(order[o], 50, o, 0);
     stream(1'b1);
+    /*verilator unroll_disable*/
+    for (int o = 0; o < taken; o++)
+      send(order[o], 50, o, 0);
     send(order[7], 50, 7, 0);
-    wait_codewords(8);
+    wait_codewords(8 + taken);
+    $display("control reset after %0d codewords of wordline 50", taken);
     wait_reports(2);
     check_wordline(50);
     check_reports();
@@ -3059,22 +3093,30 @@ module bhs_top_tb;
   // layer 11 never closes, so none of them is written back.
   localparam int LONG_LAYER = 57;
 
-  // Codeword p's samples, expected to end in a table error
-  function automatic int table_error_entry(input int p);
+  // Codeword p's samples under another expected final report
+  function automatic int pool_copy(input int p, input string name, input int status, input int iterations,
+                                   input int corrected);
     int q;
+    if (pool_size == POOL)
+      $fatal(1, "the codeword pool is too small for %s", name);
     q = pool_size;
     pool_size = pool_size + 1;
-    pool_name[q] = {pool_name[p], " on a table error"};
+    pool_name[q] = name;
     pool_mapped[q] = pool_mapped[p];
     /*verilator unroll_disable*/
     for (int b = 0; b < BEATS; b++)
       pool_beat[q * BEATS + b] = pool_beat[p * BEATS + b];
-    pool_status[q] = 2;
-    pool_iterations[q] = 1;
-    pool_corrected[q] = 0;
+    pool_status[q] = status;
+    pool_iterations[q] = iterations;
+    pool_corrected[q] = corrected;
     for (int i = 0; i < 8; i++)
       pool_end_unsat[q][i] = -1;
     return q;
+  endfunction
+
+  // Codeword p's samples, expected to end in a table error
+  function automatic int table_error_entry(input int p);
+    return pool_copy(p, {pool_name[p], " on a table error"}, 2, 1, 0);
   endfunction
 
   task automatic write_edge_word(input int word, input logic [191:0] value);
@@ -3162,9 +3204,11 @@ module bhs_top_tb;
   endtask
 
   // Blocks that reuse wordline numbers
-  // Block 8 follows block 7 on the same wordline after a settings write, and
-  // two blocks of one number follow on another wordline without one. Each use
-  // of a wordline is fitted, scored and reported from its own codewords.
+  // Block 8 follows block 7 on the same wordline, and block 25 follows itself
+  // on another, each after a settings write. Each use of a wordline is
+  // fitted, scored and reported from its own codewords. A third use with no
+  // settings write before it adds to the second use's records and starts no
+  // fit.
   task automatic run_reuse();
     int first_use [8];
     int second_use [8];
@@ -3197,6 +3241,7 @@ module bhs_top_tb;
     for (int o = 0; o < 8; o++)
       send(first_use[(o + 3) % 8], 175, o, 0);
     wait_codewords_within(8, 20000, "first use of wordline 175");
+    switch_settings(1, 1, 16'h0019, 32'd600);
     /*verilator unroll_disable*/
     for (int o = 0; o < 4; o++)
       send(second_use[(o + 5) % 8], 175, o, 0);
@@ -3207,6 +3252,16 @@ module bhs_top_tb;
       send(second_use[(o + 5) % 8], 175, o, 0);
     wait_codewords_within(16, 20000, "second use of wordline 175");
     wait_reports_within(4, 20000, "two uses of wordline 175");
+    check_wordline(175);
+    check_reports();
+    check_ranking();
+
+    // third use without a settings write
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(first_use[(o + 6) % 8], 175, o, 0);
+    wait_codewords_within(24, 20000, "third use of wordline 175");
+    step(300);
     check_wordline(175);
     check_reports();
     check_ranking();
@@ -3445,6 +3500,123 @@ module bhs_top_tb;
     /*verilator unroll_disable*/
     for (int k = 0; k < 6; k++)
       cutclear_pass(delays[k], 16 + (3 * k) % 9);
+  endtask
+
+  // Codewords that fail
+  // top_retire's eight reads fail at four iterations. Reads 4, 5 and 6 carry
+  // 311, 327 and 395 wrong hard decisions. At MAX_ITER 7 model/decoder.py
+  // ends read 4 with status 1 after seven iterations and 147 corrected, the
+  // count it also has at four.
+  int p_retire = -1;
+
+  task automatic load_retire();
+    int count;
+    if (p_retire < 0)
+      load_top_case("top_retire", p_retire, count);
+  endtask
+
+  // An extra report after its block was reported
+  // Block 5 reads wordline 156 once at every offset, and a ninth codeword at
+  // offset 6 fails at seven iterations, long after the wordline was fitted
+  // and the block reported. BLOCK_NUMBER 6 is written as soon as its last beat
+  // is taken. The extra report still adds to block 5's word and starts no
+  // fit, and block 6 starts the word again and is fitted from its own eight
+  // codewords.
+  task automatic run_lateextra();
+    int clean [8];
+    int light [8];
+    int extra;
+    logic [31:0] data;
+
+    load_retire();
+    extra = pool_copy(p_retire + 4, {pool_name[p_retire + 4], " at seven iterations"}, 1, 7, 147);
+    clean = '{p_iter1, p_zero, p_zero + 1, p_iter1 + 1, p_iter1, p_iter1 + 1, p_zero + 1, p_zero};
+    light = '{p_iter1, p_iter1 + 1, p_zero, p_zero + 1, p_iter1, p_iter1 + 1, p_iter1, p_iter1 + 1};
+    soft_gap = 0;
+    rpt_mode = 0;
+    reg_write(MAX_ITER_ADDR, 32'd7);
+    clear_statistics();
+    stream(1'b1);
+    configure(1, 1, 16'd5, 32'd0);
+
+    // block 5 and the extra codeword
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(clean[o], 156, o, 0);
+    send(extra, 156, 6, 1);
+    switch_settings(1, 1, 16'd6, 32'd0);
+    wait_reports_within(2, 20000, "block 5");
+    reg_read(CODEWORDS_DONE_ADDR, data);
+    if (data !== 32'd8)
+      fail($sformatf("CODEWORDS_DONE %0d when block 5 was reported: test setup expects the extra codeword still decoding", data));
+    wait_codewords_within(9, 20000, "extra codeword of block 5");
+    check_wordline(156);
+    check_reports();
+    check_ranking();
+
+    // block 6 on the same wordline
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[o], 156, o, 0);
+    wait_codewords_within(17, 20000, "block 6");
+    wait_reports_within(4, 20000, "block 6");
+    check_wordline(156);
+    check_reports();
+    check_ranking();
+    reg_write(MAX_ITER_ADDR, 32'd4);
+  endtask
+
+  // A statistics clear with codewords in flight
+  // Block 5's eight codewords of wordline 249 fail at four iterations. The
+  // clear comes as soon as the last beat is taken, and BLOCK_NUMBER 6 right
+  // after it. The reports that land after the clear are dropped, block 6's
+  // first beat waits for them, and block 6 is counted, fitted and reported
+  // from its own eight codewords.
+  task automatic run_clearflight();
+    int heavy [8];
+    int light [8];
+    int first;
+    bit done;
+    logic [31:0] data;
+
+    load_retire();
+    heavy = '{p_retire + 4, p_retire + 5, p_retire + 6, p_retire + 4, p_retire + 5, p_retire + 6, p_retire + 4,
+              p_retire + 5};
+    light = '{p_iter1 + 1, p_iter1, p_iter1 + 1, p_zero, p_zero + 1, p_iter1, p_iter1 + 1, p_iter1};
+    soft_gap = 0;
+    rpt_mode = 0;
+    reg_write(MAX_ITER_ADDR, 32'd4);
+    clear_statistics();
+    stream(1'b1);
+    configure(1, 1, 16'd5, 32'd0);
+
+    // block 5, dropped
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      soft_send(heavy[o], 8'd249, 3'(o), 4'd0, 0);
+    while (!soft_idle())
+      @(negedge clk);
+    clear_statistics();
+    reg_read(STATUS_ADDR, data);
+    if (data[3:0] === 4'hF)
+      fail($sformatf("STATUS %08h after the clear: test setup expects codewords of block 5 still decoding", data));
+    switch_settings(1, 1, 16'd6, 32'd0);
+
+    // block 6, first beat only after every dropped report has landed
+    first = soft_started;
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      send(light[o], 249, o, 0);
+    wait_started(first + 1, 20000, "block 6", done);
+    reg_expect(CODEWORDS_DONE_ADDR, 32'd0, "CODEWORDS_DONE at block 6's first beat");
+    /*verilator unroll_disable*/
+    for (int o = 0; o < 8; o++)
+      reg_expect(HIST_ADDR + 16'(32 * 249 + 4 * o), 32'd0, $sformatf("HIST[249][%0d] at block 6's first beat", o));
+    wait_codewords_within(8, 20000, "block 6");
+    wait_reports_within(2, 20000, "block 6");
+    check_wordline(249);
+    check_reports();
+    check_ranking();
   endtask
 
 endmodule
