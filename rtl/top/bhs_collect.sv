@@ -6,9 +6,10 @@
 // other pass report is dropped. Each update is a whole read-modify-write of one
 // word before the next one starts, so two reports for one word both land. A
 // wordline's record belongs to the block of its first final report, and the
-// first report of a later block starts it again from zero, so blocks can reuse
-// wordline numbers. A block ends here when its WL_PER_BLOCK-th wordline goes to
-// the fitter, and its fitted wordlines then leave it.
+// first report of a later block starts it again from zero. Blocks change only at
+// the distributor's block start, when no earlier codeword is in flight, so late
+// reports still add to their own block's records. Reports of codewords taken
+// before a statistics clear are dropped.
 module bhs_collect (
   input  logic          clk,
   input  logic          rst_n,
@@ -19,7 +20,9 @@ module bhs_collect (
   output logic [3:0]    rpt_credit,
 
   input  logic [3:0]    codewords_per_read,
-  input  logic [8:0]    wordlines_per_block,
+  input  logic          block_pending,
+  input  logic          block_started,
+  input  logic [3:0]    codeword_taken,
   input  logic          clear_request,
   output logic          clear_done,
   output logic          clear_running,
@@ -170,6 +173,38 @@ module bhs_collect (
                              (report_word[60:57] == 4'd0) && (report_offset == 3'd0) &&
                              (pass_iteration != 3'd0) && (pass_iteration <= 3'd4);
 
+  // Codewords in flight on each decoder, and those of them taken before the
+  // last clear. A decoder reports its codewords in the order it took them, so
+  // its next stale final reports are those of the dropped block.
+  logic [3:0] decoder_flight [4];
+  logic [3:0] decoder_stale [4];
+  logic [3:0] final_take;
+  logic       report_stale;
+  logic       clear_start;
+
+  assign final_take = report_final ? word_take : 4'b0000;
+  assign report_stale = (decoder_stale[next_served] != 4'd0);
+
+  for (genvar i = 0; i < 4; i++) begin : g_flight
+    logic [3:0] flight_next;
+
+    assign flight_next = decoder_flight[i] + {3'd0, codeword_taken[i]} - {3'd0, final_take[i]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        decoder_flight[i] <= '0;
+        decoder_stale[i] <= '0;
+      end else begin
+        decoder_flight[i] <= flight_next;
+        if (clear_start) begin
+          decoder_stale[i] <= flight_next;
+        end else if (final_take[i] && decoder_stale[i] != 4'd0) begin
+          decoder_stale[i] <= decoder_stale[i] - 4'd1;
+        end
+      end
+    end
+  end
+
   // Memory sequencer. Fixed priority at every idle point: a statistics clear,
   // then a window access, then the next report. Each is served to the end of
   // its read-modify-write before anything else touches either memory.
@@ -214,6 +249,7 @@ module bhs_collect (
   assign start_report = (step == STEP_IDLE) && !clear_pending && !window_pending && report_valid &&
                         !(report_final && notify_pending);
   assign report_take = start_report;
+  assign clear_start = (step == STEP_IDLE) && clear_pending;
 
   // Clear taken on. A control reset can drop clear_request after the write was
   // answered, and the clear must still run whole.
@@ -255,7 +291,7 @@ module bhs_collect (
             hist_ce <= ~window_address[13];
             traj_ce <= window_address[13];
             step <= STEP_READ;
-          end else if (start_report && (report_final || report_trajectory)) begin
+          end else if (start_report && !report_stale && (report_final || report_trajectory)) begin
             hist_ce <= report_final;
             traj_ce <= ~report_final;
             step <= STEP_READ;
@@ -411,17 +447,11 @@ module bhs_collect (
     end
   end
 
-  // Records of the current blocks, two flags a wordline. A window write counts as
-  // the block's own, so firmware can preset a record that reports complete. At a
-  // block's end only its fitted wordlines leave, since the next block's first
-  // reports can already have arrived when no settings write separates them.
+  // Records of the current block, and window writes made for the next one
+  // while its start is pending, so firmware can preset a record that reports
+  // complete. A block start finds no earlier codeword in flight.
   logic [255:0] record_current;
-  logic [255:0] record_fitted;
-  logic         record_close;
-  logic [8:0]   wordlines_sent;
-  logic         block_end;
-
-  assign block_end = record_close && (wordlines_sent + 9'd1 == wordlines_per_block);
+  logic [255:0] record_next;
 
   always_ff @(posedge clk) begin
     if (step == STEP_READ) begin
@@ -432,26 +462,18 @@ module bhs_collect (
   always_ff @(posedge clk) begin
     if (!rst_n || step == STEP_CLEAR) begin
       record_current <= '0;
-    end else if (block_end) begin
-      record_current <= record_current & ~record_fitted & ~(256'd1 << hist_addr);
-    end else if (step == STEP_WRITE && op_hist && op_write) begin
-      record_current[hist_addr] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || step == STEP_CLEAR || block_end) begin
-      record_fitted <= '0;
-    end else if (record_close) begin
-      record_fitted[hist_addr] <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || step == STEP_CLEAR || block_end) begin
-      wordlines_sent <= '0;
-    end else if (record_close) begin
-      wordlines_sent <= wordlines_sent + 9'd1;
+      record_next <= '0;
+    end else begin
+      if (block_started) begin
+        record_current <= record_next;
+        record_next <= '0;
+      end
+      if (step == STEP_WRITE && op_hist && op_write) begin
+        record_current[hist_addr] <= 1'b1;
+        if (op_window && block_pending) begin
+          record_next[hist_addr] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -471,14 +493,12 @@ module bhs_collect (
     end
   end
 
-  assign record_close = (step == STEP_CHECK) && reached && all_done;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fit_valid <= 1'b0;
     end else if (step == STEP_CLEAR) begin
       fit_valid <= 1'b0;
-    end else if (record_close) begin
+    end else if (step == STEP_CHECK && reached && all_done) begin
       fit_valid <= 1'b1;
     end else if (fit_ready) begin
       fit_valid <= 1'b0;
@@ -496,8 +516,18 @@ module bhs_collect (
   end
 
   // Every final report passes the check step once, in the cycle before its
-  // wordline goes to the fitter
-  assign final_counted = (step == STEP_CHECK);
+  // wordline goes to the fitter, and a dropped one is counted when taken
+  logic stale_counted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_counted <= 1'b0;
+    end else begin
+      stale_counted <= start_report && report_stale && report_final;
+    end
+  end
+
+  assign final_counted = (step == STEP_CHECK) | stale_counted;
 
   // Final reports taken
   always_ff @(posedge clk) begin

@@ -32,6 +32,9 @@ module bhs_dist (
   input  logic          final_counted,
   input  logic          statistics_busy,
   output logic          block_waiting,
+  output logic          block_pending,
+  output logic          block_started,
+  output logic [3:0]    codeword_taken,
   output logic [3:0]    active_codewords_per_read,
   output logic [8:0]    active_wordlines_per_block,
   output logic [15:0]   active_block_number,
@@ -189,6 +192,7 @@ module bhs_dist (
   assign start_requested = start_pending | (settings_written & ~written_seen);
   assign block_start = codeword_start & start_pending;
   assign block_busy = (in_flight != 6'd0) | statistics_seen;
+  assign block_pending = start_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -230,6 +234,18 @@ module bhs_dist (
       end else begin
         take_credit = 4'b1000;
       end
+    end
+  end
+
+  // Block start and the decoder of each codeword, for the collector, which
+  // tells the reports of codewords taken before a clear from later ones
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_started <= 1'b0;
+      codeword_taken <= '0;
+    end else begin
+      block_started <= block_start;
+      codeword_taken <= take_credit;
     end
   end
 

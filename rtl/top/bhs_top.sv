@@ -116,6 +116,9 @@ module bhs_top (
   logic [31:0]  refresh_threshold;
   logic         settings_written;
   logic         block_waiting;
+  logic         block_pending;
+  logic         block_started;
+  logic [3:0]   codeword_taken;
   logic         framing_error;
   logic [3:0]   active_codewords_per_read;
   logic [8:0]   active_wordlines_per_block;
@@ -292,6 +295,9 @@ module bhs_top (
     .final_counted(final_counted),
     .statistics_busy(statistics_busy),
     .block_waiting(block_waiting),
+    .block_pending(block_pending),
+    .block_started(block_started),
+    .codeword_taken(codeword_taken),
     .active_codewords_per_read(active_codewords_per_read),
     .active_wordlines_per_block(active_wordlines_per_block),
     .active_block_number(active_block_number),
@@ -437,7 +443,9 @@ module bhs_top (
     .rpt_last(rpt_last),
     .rpt_credit(rpt_credit),
     .codewords_per_read(active_codewords_per_read),
-    .wordlines_per_block(active_wordlines_per_block),
+    .block_pending(block_pending),
+    .block_started(block_started),
+    .codeword_taken(codeword_taken),
     .clear_request(clear_request),
     .clear_done(clear_done[0]),
     .clear_running(clear_running[0]),
