@@ -14,16 +14,16 @@ bhs_dec,synth_cells,64952
 bhs_dec,timed_endpoints,53273
 bhs_dec,wire_length_um,680133
 bhs_top,bench_codeword_interval,569
-bhs_top,cell_area_um2,4867.52
+bhs_top,cell_area_um2,4928.55
 bhs_top,core_area_um2,306440
 bhs_top,die_area_um2,311376
 bhs_top,excepted_endpoints,462
 bhs_top,exceptions,10
-bhs_top,hold_slack_ns,0.008436
+bhs_top,hold_slack_ns,0.006615
 bhs_top,max_delays_ns,11.111
 bhs_top,period_ns,1.111
-bhs_top,power_mw,597.525
-bhs_top,setup_slack_ns,-0.021622
-bhs_top,synth_cells,17764
-bhs_top,timed_endpoints,22699
-bhs_top,wire_length_um,457476
+bhs_top,power_mw,18.6099
+bhs_top,setup_slack_ns,-0.025496
+bhs_top,synth_cells,18205
+bhs_top,timed_endpoints,22815
+bhs_top,wire_length_um,466869
