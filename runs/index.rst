@@ -462,3 +462,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0 at global route
      - not run in sign-off
      - sign-off fails slack (4 clock-gate enables) and levels (partition's slew pins), IR tool row; port skew 42.9 ps passes; flat timing -21.6 / +5.9 ps; trunk 89.8%
+   * - :doc:`top_route_sixteenth`
+     - bhs_top
+     - sixteenth build: the collector takes a report's block from its codeword; ECO, GDS, sign-off without DRC, DRC in a run of its own
+     - -25.5 (sign-off)
+     - -52.9
+     - +6.6 (FF)
+     - 0 at global route
+     - not finished (455 of 639 windows)
+     - sign-off fails clocks (port skew 66.6 ps at SS, one clock pin 57.5 ps at TT) and slack (4 endpoints), levels open (partition GDS streamed again); flat timing -25.5 / +5.9 ps; trunk 86.5%

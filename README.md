@@ -10,7 +10,7 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top routed (fifteenth build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_fifteenth.png)
+![bhs_top routed (sixteenth build): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_sixteenth.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
@@ -19,77 +19,86 @@ The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specificat
 
 The design is not signed off. RTL freeze is at commit 6de522f, and every later change
 gives its reason in its commit message. The partition's RTL is that of the freeze. The
-top's RTL was last changed for three faults around block boundaries and the control
-reset: a block that reuses the previous block's wordline numbers now counts its own
-records (a record belongs to the block of its first final report), a held code-table
-write cut by a control reset is no longer issued with another address, and a
-statistics clear that was answered is carried out whole in the collector, fitter and
-ranker. On that RTL sign-off's function checks of the top pass (`signoff run
-signoff/bhs_top.toml --only lock,design,bench,coverage,mutants -j 3`, commit aa46093): 15
-of 15 bench runs in 55 s, 99.0% of lines and 98.3% of branches, 26 of 30 mutants and 18
-of 20 on control caught, and a codeword interval of 569 cycles.
+top's RTL was last changed so that every report counts in the block in which its
+codeword was taken (*Lengthwise-BHS specification*, section *Statistics, fit and
+ranking*). Histogram words change blocks only at a block's first beat, which waits for
+every earlier codeword, so an extra report that lands after its block was reported adds
+to that block's record and starts no fit. The reports of codewords taken before a
+statistics clear are dropped. Blocks with no settings write between them share their
+histogram words, so firmware writes a block setting between blocks that reuse wordline
+numbers. On that RTL sign-off's function checks of the top pass (`signoff run
+signoff/bhs_top.toml --only lock,design,bench,coverage,mutants -j 3`, commit 49e5e5a): 15
+of 15 bench items with the new tests `lateextra` and `clearflight`, 99.1% of lines and
+98.3% of branches, 26 of 30 mutants and 18 of 20 on control caught, and a codeword
+interval of 569 cycles.
 
 The grade ages the cells of late clock paths as well as data by 4% at SS, with clock
 reconvergence pessimism removal at the common point, and the setup uncertainty is 30 ps
 at every corner (*Lengthwise-BHS specification*, section *Derates and uncertainty*).
-Both levels were built again on it from an empty `build/`.
 
 The partition's eleventh build ([runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst),
-`make dec-final`, 111 min) passes 27 sign-off checks in a full `signoff run --record`:
-setup +6.1 ps at SS, hold +5.9 ps at FF, static drop 0.66%, port skew 30.3 ps, DRC and LVS
-clean. It fails the electrical check on three pins over the 80 ps slew limit at SS
-(84.9 ps at `place15201/A`), whose drivers the ECO stage had already put on SLVT, so the
-partition is not signed off on this build (a pending row). Every one of our own checks
-passes on it.
+`make dec-final`, 111 min) passes 27 sign-off checks in a full `signoff run --record`,
+run again on it at commit 49e5e5a, the last time on the GDS that the top's `make`
+streamed again from the same database (`SIGNOFF OPEN bhs_dec`, 27 passed, 2,341 s at
+-j 4): setup +6.1 ps at SS, hold +5.9 ps at FF, static drop 0.66%, port skew 30.3 ps, DRC and
+LVS clean. Its electrical check stays open on its pending row, three pins over the 80 ps
+slew limit at SS (84.9 ps at `place15201/A`), whose drivers the ECO stage had already put
+on SLVT, so the partition is not signed off on this build. Every one of our own checks
+passed on it when it was built.
 
-The top's fifteenth build ([runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst))
-holds that RTL, the new grade and a floorplan whose channels are 11.880 to 11.976 um. It
-was taken from the eleventh partition's views through detailed route, the ECO stage,
-fill and GDS in 112 min, and through a sign-off run of every check but DRC. Sign-off
-passes 24 checks there: hold (+8.4 ps at FF), electrical, port skew (42.9 ps at SS
-against 55.6 ps), LVS, routing, grid, equivalence, the RTL match and the gate-level
-simulation (24 of 24). It fails setup, fails its levels check because the partition's
-report fails, and its IR item stays a `tool:` row (each partition's current drawn at
-one node). Its clocks check failed only on the port-skew pending row of the fourteenth
-build, which is now removed. Setup misses at SS by 21.6 ps in the flow's final report, on the clock-gate enables of
-the fitter's and histogram's gates, whose launch branches (about 677 ps) are now aged
-over their whole length where the gates' clocks arrive near 464 ps. The miss stands in
+The top's sixteenth build ([runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst))
+holds that RTL on the constraints, flow and floorplan of the fifteenth, with channels of
+11.880 to 11.976 um. It was taken from the eleventh partition's views through detailed
+route, the ECO stage, fill and GDS in 105 min, and through a sign-off run of every check
+but DRC, with DRC in a run of its own. Sign-off passes 25 checks there: hold (+6.6 ps at
+FF), electrical, LVS, routing, grid, equivalence, the RTL match and the gate-level
+simulation (24 of 24). It fails setup at SS by 25.5 ps on four paths, the worst on the
+fitter's clock-gate enables, as the fifteenth build did by 21.6 ps, and its clocks check: port skew 66.6 ps at SS against 55.6 ps, and one
+clock pin at 57.5 ps against 50 ps at TT, a port register of the soft-data slice that
+the tree builder hung on a 186 um branch net. Its levels check is open while the
+partition's report is (the partition's sign-off was run again after the top's `make` had
+streamed its unchanged database to a new GDS). The run's IR item passed only because the
+partitions then drew no current: run again after the partition's sign-off, it reads
+3.91% and 4.28% with each partition's current at one node, the fifteenth build's
+figures, and stays a `tool:` row. Each miss stands in
 `signoff/pending` with its figure.
 
-Our own checks pass on it but two: flat timing of both levels reads the same setup miss
-(-21.6 ps at SS, hold +5.9 ps at FF), and the clock trunk reads 89.8% on M6 and M7
-against 90%. The channels, SLVT share, scan chains and shift, clock pins (worst 46.0 ps
-at SS), the reset check and the top grid's own drop (0.766% and 0.614%) pass. DRC was not
-run on it.
+Our own checks on it: flat timing of both levels reads the same setup miss (-25.5 ps at
+SS, hold +5.9 ps at FF), our clock-pin check finds four pins over 50 ps at SS (63.2 ps at
+the leaf buffer on that branch net) and two at FF, and the clock trunk reads 86.5% on M6
+and M7 against 90% (89.8% on the fifteenth build). The channels, SLVT share (9.6%), scan
+chains and their shift (184 of 184), the reset check and the top grid's own drop (0.766%
+and 0.614%) pass.
 
 No `make signoff` run from a clean checkout has completed. Its stages were run here one
-by one from an empty `build/`: 111 min for the partition's flow, 118 min for the views
-and the top's flow (the partition's 39 min sign-off beside it), 82 min for the top's
-sign-off without DRC, and about 3 hours more for the top's DRC, which checks a fifth of
-its 10 um windows. That is over the six hours that the plan allows `make signoff`.
+by one: 111 min for the partition's flow (eleventh build), 105 min for the top's flow,
+the partition's 44 min sign-off beside it, 90 min for the top's sign-off without
+DRC, and more than 2 h 56 min for the top's DRC in a run of its own, which had judged
+455 of the 639 windows it draws when this work landed. That is over the six hours that
+the plan allows `make signoff`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
-| bench runs | all pass | 15 of 15 at each level | sign-off runs of the eleventh partition build (commit e703edf) and the fifteenth top (commit dda5276) |
-| line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.0% and 98.3% (`bhs_top`) | same runs |
+| bench runs | all pass | 15 of 15 at each level | sign-off runs of the eleventh partition build and the sixteenth top, both on commit 49e5e5a |
+| line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.3% (`bhs_top`) | same runs |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 26 of 30 and 18 of 20 (`bhs_top`) | same runs |
 | partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 88,392 placed in the eleventh build | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 17,764 synthesized; 33,972 placed in sign-off's count, hold and repair buffers included (fifteenth build) | [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 18,212 synthesized (18,205 in sign-off's own synthesis); 16,933 in sign-off's size check, buffers and ties aside, and 34,274 at the flow's last legalization, hold and repair buffers included (sixteenth build) | [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
 | setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +6.1 ps at SS, hold +5.9 ps at FF (eleventh build) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) |
-| setup and hold, routed top | 0 | missed: sign-off fails setup at SS by 21.6 ps on four clock-gate enable paths (a pending row) and passes hold, +8.4 ps at FF (fifteenth build); flat timing of both levels (`checks/flat_timing.py` on sign-off's parasitics): setup -21.6 ps at SS, hold +5.9 ps at FF | [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
+| setup and hold, routed top | 0 | missed: sign-off fails setup at SS by 25.5 ps on four paths, two of them the fitter's clock-gate enables (a pending row), and passes hold, +6.6 ps at FF (sixteenth build); flat timing of both levels (`checks/flat_timing.py` on sign-off's parasitics): setup -25.5 ps at SS, hold +5.9 ps at FF | [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
 | partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 54.4% routed in the eleventh build, reported beside it | `checks/utilization.py` on the eleventh build |
-| channels between partitions | at most 12 um | 11.880 to 11.976 um (fifteenth build) | `checks/channels.py` |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 292 (fifteenth build) | `checks/scan_chains.py` |
-| SLVT share | at most 25% of instances | 14.5% (`bhs_dec`, eleventh build), 10.3% (`bhs_top`, fifteenth build) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition (eleventh build): missed, sign-off's electrical check finds 3 pins over 80 ps at SS (84.9 ps at `place15201/A`, a pending row); its clock slew passes (34.5 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 42.1 ps at SS, 33.2 ps at FF); top (fifteenth build): sign-off's electrical check passes (data 77.5 ps at SS) and its clock slew 33.8 ps, and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 46.0 ps at SS, 33.1 ps at FF) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
-| global-route overflow | none, none in the central channel | partition 0 (eleventh build); top 0 on every layer (fifteenth build) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
-| routing, DRC, LVS, grid | clean | partition (eleventh build): sign-off passes routing, DRC (no marker outside the 14 rules that stock blocks break), LVS and grid; top (fifteenth build): sign-off passes routing (0 violations), LVS and grid, DRC not run (third build: M7.W.2) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
-| static IR drop | at most 1% a rail at each level | partition 0.66%, in sign-off's run (eleventh build); top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.91% and 4.28% in sign-off's run of the fifteenth build, with each partition's current drawn at one node (a `tool:` row), and 0.766% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` with each partition's current spread along its supply pins | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
-| port skew | at most 5% of the period | partition 30.3 ps, top 42.9 ps, at SS against 55.6 ps, in sign-off's runs of the eleventh and fifteenth builds | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 92.7% on M5 and M6 (`bhs_dec`, eleventh build), 89.8% on M6 and M7 (`bhs_top`, fifteenth build, missed) | `checks/clock_trunk.py` |
-| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance), on the eleventh and fifteenth builds | `checks/scan_shift.py` |
+| channels between partitions | at most 12 um | 11.880 to 11.976 um (sixteenth build) | `checks/channels.py` |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 293 (sixteenth build) | `checks/scan_chains.py` |
+| SLVT share | at most 25% of instances | 14.5% (`bhs_dec`, eleventh build), 9.6% (`bhs_top`, sixteenth build) | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition (eleventh build): missed, sign-off's electrical check finds 3 pins over 80 ps at SS (84.9 ps at `place15201/A`, a pending row); its clock slew passes (34.5 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 42.1 ps at SS, 33.2 ps at FF); top (sixteenth build): sign-off's electrical check passes (data 79.4 ps at SS), its clock slew fails on one pin (57.5 ps at TT at `u_soft_slice/skid_valid_reg/CLK`, a pending row), and `checks/clock_transition.py` finds 4 clock pins over 50 ps at SS (worst 63.2 ps at `clkbuf_leaf_24_clktrunk_logic_net_10_regs/A`) and 2 at FF (worst 56.7 ps, the same leaf buffer) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
+| global-route overflow | none, none in the central channel | partition 0 (eleventh build); top 0 on every layer (sixteenth build) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
+| routing, DRC, LVS, grid | clean | partition (eleventh build): sign-off passes routing, DRC (no marker outside the 14 rules that stock blocks break), LVS and grid; top (sixteenth build): sign-off passes routing (0 violations), LVS and grid, DRC without a verdict (455 of 639 windows judged when this work landed; third build: M7.W.2) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst), [runs/top_signoff_third.rst](runs/top_signoff_third.rst) |
+| static IR drop | at most 1% a rail at each level | partition 0.66%, in sign-off's run (eleventh build); top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.91% and 4.28% in sign-off's run of the sixteenth build (`--only power,ir,levels`, as on the fifteenth), with each partition's current drawn at one node (a `tool:` row), and 0.766% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` with each partition's current spread along its supply pins | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
+| port skew | at most 5% of the period | partition 30.3 ps at SS (eleventh build); top missed, 66.6 ps at SS against 55.6 ps on `soft_valid_reg` (sixteenth build, a pending row; the fifteenth read 42.9 ps) | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 92.7% on M5 and M6 (`bhs_dec`, eleventh build), 86.5% on M6 and M7 (`bhs_top`, sixteenth build, missed; the fifteenth read 89.8%) | `checks/clock_trunk.py` |
+| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance), on the eleventh and sixteenth builds | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures. One own negative run is a
 known miss: the two-state power-up bench run does not fail on a copy of the RTL that
@@ -97,11 +106,24 @@ releases the control reset before the divider runs (`checks/bench_negative.py
 control_release`), so CI leaves that break out. The four-state reset check does fail on
 that copy, and `make sim-checks-negative` runs it.
 
+Weaknesses of the top bench's tests of blocks and clears, found while writing them:
+`lateextra` takes the extra codeword's outcome at MAX_ITER 7 (status 1, seven
+iterations, 147 corrected) as a constant from `model/decoder.py`, so a change of the
+default code table or the decoder model must update it. It and `clearflight` assume the
+default LLR table and would break if joined after `extreme`. `clearflight` checks the
+histogram at block 6's first beat with nine reads (about 180 cycles), which must finish
+before block 6's first report lands (about 700 cycles). The collector's 4-bit count of
+codewords in flight on each decoder relies on a decoder holding at most eight
+(*Lengthwise-BHS specification*, section *Block boundaries*), which no assertion checks.
+
 Mutants that survive stand here until a better test catches them, or with the reason
 that none can. The partition's draw (its eleventh build's sign-off) catches 26 of 30 and
-19 of 20 on control, and the top's (commit aa46093) 26 of 30 and 18 of 20. Two of the
-top's survivors are in the RTL of the last change. By our reading of the RTL neither
-changes anything at the ports, which is reasoning and not a proof:
+19 of 20 on control, and the top's (commit 49e5e5a, the same draw in the sixteenth
+build's sign-off) 26 of 30 and 18 of 20. Two mutants of that draw fall in the
+collector's new logic (a constant bit of `final_take`, and the reset of
+`decoder_stale`), and the bench's test clearflight catches both. Two of the top's survivors are in the fitter's clear and
+window logic. By our reading of the RTL neither changes anything at the ports, which is
+reasoning and not a proof:
 
 - Top, `u_fit`: `~clear_done` stuck at 0 in `clear_pending`. The fitter then starts a
   clear one cycle later, from its own flag, which is set in the request's first cycle.
@@ -160,9 +182,10 @@ survivor stops with "the design is too large", and no formal check of ours was r
   prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
   extrinsics within 5), so the stale value is never used.
 
-What is open: at the top, setup at SS (-21.6 ps on four clock-gate enables), the clock
-trunk share (89.8% against 90%), DRC (not run on the fifteenth build), the IR item (a
-`tool:` row, with our own measurement passing) and its levels check; at the partition,
+What is open: at the top, setup at SS (-25.5 ps, four paths), the clocks check (port
+skew and one clock pin's slew), the clock trunk share (86.5% against 90%), DRC
+(its run on the sixteenth build had judged 455 of 639 windows when this work landed, with no verdict), the IR item (a `tool:` row, with our own measurement passing) and its
+levels check; at the partition,
 three slew pins (84.9 ps at SS against 80 ps); proofs for the surviving mutants and the
 two-state bench's blindness to the divider's; and a `make signoff` run from a clean
 checkout. `signoff/pending` lists each with its figure, cause and attempts. Figures in
@@ -203,7 +226,7 @@ signoff` runs both and `signoff run` on each level (the partition's beside the t
 flow), then the project's own checks (`make own-checks sim-checks`), and writes each
 part's wall time to `build/signoff/times.txt`; by the stage times measured in
 [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst) and
-[runs/top_route_fifteenth.rst](runs/top_route_fifteenth.rst) it takes about 7 hours,
+[runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) it takes about 7 hours,
 and it is not part of CI. `make handoff` writes the hand-off views of both levels from
 their final databases into `build/handoff/LEVEL` with a manifest of checksums; it starts
 no flow stage. `make dec-gpl`
@@ -235,9 +258,10 @@ divider (stopped for the whole joint reset, never restarted at its end), on whic
 power-up run must fail. `.ci/run` installs what these use and calls `make ci`.
 The steps run side by side in lanes (`mk/ci.mk`): the partition flow keeps its threads at
 full priority and the function checks run niced beside it, and each step's verdict and
-wall time go to `build/ci/results.txt`. From a clean clone of commit 2c077c5, with an
-empty HOME and the top's sign-off running beside it, `.ci/run` took 15 min 40 s with all
-nine steps passing: the partition flow 756 s, the top's function checks 734 s and the
-partition's 495 s beside it, the bench negatives 307 s, the early partition run 180 s,
-the early top run 98 s, the negatives 29 s, the targets 12 s and the model tests 4 s. On
-an otherwise idle machine the runs of earlier commits took 12 to 13 minutes.
+wall time go to `build/ci/results.txt`. From a clean clone of commit 49e5e5a, with an
+empty HOME and the top's detailed route running beside it, `.ci/run` took 17 min 42 s
+with all nine steps passing: the top's function checks 1,057 s, the partition flow 768 s
+and the partition's function checks 686 s beside them, the bench negatives 453 s, the
+early top run 170 s, the early partition run 155 s, the negatives 23 s, the targets 12 s
+and the model tests 5 s. On an otherwise idle machine the runs of earlier commits took
+12 to 13 minutes.
