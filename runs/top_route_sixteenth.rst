@@ -132,7 +132,7 @@ row now reads the partition's open electrical item.
 ``--record`` rewrote the top's rows of ``runs/signoff.csv``.
 
 DRC ran in a run of its own beside the others (``--only drc -j 2``). It had judged
-455 of the 639 windows it draws when this work had to land, and was stopped with
+511 of the 639 windows it draws when this work had to land, and was stopped with
 the session, so the top has no DRC verdict on this build (its pending row).
 
 Own checks
