@@ -469,5 +469,5 @@ out tap cells. Each record names the commit that it ran on.
      - -52.9
      - +6.6 (FF)
      - 0 at global route
-     - not finished (511 of 639 windows)
+     - 0 judged (639 of 3,195 windows)
      - sign-off fails clocks (port skew 66.6 ps at SS, one clock pin 57.5 ps at TT) and slack (4 endpoints), levels open (partition GDS streamed again); flat timing -25.5 / +5.9 ps; trunk 86.5%
