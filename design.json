@@ -72,7 +72,7 @@
       "+test=rstboth,framing",
       "+test=powerup +verilator+rand+reset+1",
       "+test=cfgbusy,reuse,cutclear",
-      "+test=backpressure,slices",
+      "+test=backpressure,slices,rankhold",
       "+test=collide,longlayer,lateextra",
       "+test=extreme,fitwindow",
       "+test=rank,strobes",

@@ -56,6 +56,15 @@ BREAKS = {
         "expect": r"s_axil_aclk rose",
         "what": "the divider never restarted at a joint release",
     },
+    "fit_wordline": {
+        "design": "design.json",
+        "file": "rtl/top/bhs_fit.sv",
+        "old": "if (in_valid && fit_step == FIT_IDLE) begin",
+        "new": "if (in_valid || fit_step == FIT_IDLE) begin",
+        "run": ["+test=rankhold"],
+        "expect": r"block report 2 names worst wordline 43, expected 42",
+        "what": "the wordline of a fit result that waits for the ranker taken from the next wordline offered",
+    },
 }
 
 # Kit cells that the RTL instantiates

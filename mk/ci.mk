@@ -96,9 +96,11 @@ ci-negative: dec-gpl $(CI)/5_place_legal.odb
 	grep -c "^caught" $(CI)/bad_flow.log | grep -qx 4
 
 # The bench's schedule assertions each fail on a broken copy of the RTL, and so does the
-# power-up run on a divider stopped through the joint reset or never restarted. The power-up run
+# power-up run on a divider stopped through the joint reset or never restarted, and the
+# rankhold run on a fitter that takes a waiting result's wordline from the next record
+# offered (fit_wordline). The power-up run
 # does not fail on a control reset released before the divider runs (control_release),
 # since two-state simulation hides it; the four-state reset check shows that case in
 # make sim-checks-negative.
 ci-bench-negative:
-	python3 checks/bench_negative.py wrap_bubble layer_bubble divider_stopped divider_free --out $(CI)/bench_negative
+	python3 checks/bench_negative.py wrap_bubble layer_bubble divider_stopped divider_free fit_wordline --out $(CI)/bench_negative

@@ -1283,6 +1283,7 @@ module bhs_top_tb;
         "powerup": fork run_powerup(); join
         "cfgbusy": fork run_cfgbusy(); join
         "backpressure": fork run_backpressure(); join
+        "rankhold": fork run_rankhold(); join
         "collide": fork run_collide(); join
         "extreme": fork run_extreme(); join
         "fitwindow": fork run_fitwindow(); join
@@ -2023,6 +2024,70 @@ module bhs_top_tb;
       check_wordline(30 + w);
     check_reports();
     check_ranking();
+  endtask
+
+  // Fitted wordline held at the ranker's input
+  // With m_axis_rpt_tready at 0 the first block's report fills the report
+  // slice and the second block's report waits in the ranker. The next fitted
+  // wordline then waits for the ranker while the collector completes the
+  // wordline after it. Once the port drains, every block must be reported
+  // under its own wordlines. With one wordline a block the waiting wordline
+  // is its block's worst by definition. With two it is made the worst, since
+  // the wordline completed behind it decodes without a corrected bit.
+  task automatic rankhold_pass(input int wl_per_block, input int base, input logic [15:0] number);
+    int light [6];
+    int wordlines;
+    int held;
+    int blocks;
+
+    light = '{p_iter1, p_iter2, p_zero, p_random, p_iter1 + 1, p_zero + 1};
+    wordlines = 2 * wl_per_block + 2;
+    held = 2 * wl_per_block;
+    blocks = wordlines / wl_per_block;
+    configure(1, wl_per_block, number, 32'd300);
+    clear_statistics();
+    stream(1'b1);
+    rpt_mode = 3;
+    /*verilator unroll_disable*/
+    for (int w = 0; w < wordlines; w++) begin
+      /*verilator unroll_disable*/
+      for (int o = 0; o < 8; o++)
+        if (w == held)
+          send(p_iter1 + o % 2, base + w, o, 0);
+        else if (w == held + 1)
+          send(p_zero + o % 2, base + w, o, 0);
+        else
+          send(light[(o + w) % 6], base + w, o, 0);
+    end
+
+    // every record complete with the port closed
+    wait_codewords_within(8 * wordlines, 30000,
+                          $sformatf("WL_PER_BLOCK %0d with m_axis_rpt_tready at 0", wl_per_block));
+    step(200);
+    reg_expect(BLOCKS_DONE_ADDR, 32'd1, "BLOCKS_DONE with the report slice full");
+    if (rpt_word.size() != 0 || !m_axis_rpt_tvalid || m_axis_rpt_tlast || m_axis_rpt_tdata !== exp_report[0])
+      fail($sformatf("report word 0 not waiting at the port: %0d words taken, tvalid %b tlast %b tdata %016h",
+                     rpt_word.size(), m_axis_rpt_tvalid, m_axis_rpt_tlast, m_axis_rpt_tdata));
+    $display("WL_PER_BLOCK %0d: all %0d codewords done with the report port closed", wl_per_block, 8 * wordlines);
+
+    // port drained
+    rpt_mode = 1;
+    wait_reports_within(2 * blocks, 20000,
+                        $sformatf("WL_PER_BLOCK %0d after m_axis_rpt_tready was released", wl_per_block));
+    for (int b = 0; b < blocks && 2 * b + 1 < rpt_word.size(); b++)
+      if (rpt_word[2 * b + 1][63:56] !== exp_report[2 * b + 1][63:56])
+        fail($sformatf("block report %0d names worst wordline %0d, expected %0d", b, rpt_word[2 * b + 1][63:56],
+                       exp_report[2 * b + 1][63:56]));
+    for (int w = 0; w < wordlines; w++)
+      check_wordline(base + w);
+    check_reports();
+    check_ranking();
+    rpt_mode = 0;
+  endtask
+
+  task automatic run_rankhold();
+    rankhold_pass(1, 40, 16'h0D01);
+    rankhold_pass(2, 44, 16'h0D02);
   endtask
 
   // Both register slices under stalls

@@ -120,6 +120,21 @@ before block 6's first report lands (about 700 cycles). The collector's 4-bit co
 codewords in flight on each decoder relies on a decoder holding at most eight
 (*Lengthwise-BHS specification*, section *Block boundaries*), which no assertion checks.
 
+The test `rankhold` (in the run `+test=backpressure,slices,rankhold`) holds a fitted
+wordline at the ranker's input while the collector completes the wordline behind it: the
+report port is closed while two blocks and the first wordlines of a third are streamed,
+once with one wordline a block and once with two, the held wordline then being its block's
+worst. It fails on a copy of the RTL whose fitter loads the result's wordline whenever a
+record is offered (`checks/bench_negative.py fit_wordline`, in CI), with "block report 2
+names worst wordline 43, expected 42". Its weaknesses: the fitted-shift store goes to the
+wrong address under that fault only if window accesses delay it by four cycles or more
+past the next record's offer, which no test times, so the FIT words of `rankhold` match
+even on the broken copy; the ranker's shorter waits (a ranked-list read, a clear) are not
+used; its expected reports assume that wordlines complete in stream order, which holds
+for its codewords of one and two iterations; and the break's expected message names the
+wordlines of its first pass. The top bench prints BENCH FAIL but exits with status 0, so
+`checks/bench_negative.py` judges a run by its log.
+
 Mutants that survive stand here until a better test catches them, or with the reason
 that none can. The partition's draw (its eleventh build's sign-off) catches 26 of 30 and
 19 of 20 on control, and the top's (commit 49e5e5a, the same draw in the sixteenth
