@@ -480,3 +480,12 @@ out tap cells. Each record names the commit that it ran on.
      - n/a (ECO)
      - 0 judged (639 of 3,195 windows)
      - sign-off fails clocks (port skew 61.3 ps at SS; clock slew passes) and slack (2 endpoints); own clock pins 50.8 ps at SS (1 pin); flat timing -4.3 / +3.8 ps; trunk 88.1%
+   * - :doc:`dec_build_twelfth`
+     - bhs_dec
+     - twelfth build, the eleventh's scripts from synthesis on a replacement machine, full sign-off
+     - +7.4
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 (sign-off)
+     - sign-off open on electrical only (5 slew pins, 89.3 ps at SS); own checks pass; 116 min synthesis to GDS

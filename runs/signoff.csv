@@ -1,18 +1,18 @@
 name,figure,value
 bhs_dec,bench_codeword_cycles,2273
 bhs_dec,bench_iteration_cycles,465
-bhs_dec,cell_area_um2,12454
+bhs_dec,cell_area_um2,12426.2
 bhs_dec,core_area_um2,37791.4
 bhs_dec,die_area_um2,39489.6
 bhs_dec,excepted_endpoints,326
 bhs_dec,exceptions,6
-bhs_dec,hold_slack_ns,0.005889
+bhs_dec,hold_slack_ns,0.008264
 bhs_dec,period_ns,1.111
-bhs_dec,power_mw,144.745
-bhs_dec,setup_slack_ns,0.006088
+bhs_dec,power_mw,144.643
+bhs_dec,setup_slack_ns,0.00739
 bhs_dec,synth_cells,64952
 bhs_dec,timed_endpoints,53273
-bhs_dec,wire_length_um,680133
+bhs_dec,wire_length_um,678152
 bhs_top,bench_codeword_interval,569
 bhs_top,cell_area_um2,4928.55
 bhs_top,core_area_um2,306440
