@@ -114,6 +114,8 @@ puts "clock ECO: $moved registers moved from branch nets to leaf nets"
 # clocked 66.6 ps after the mean, over the 55.55 ps port-skew limit.
 set slew_aim 45.0
 set buffer_sizes {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+set gate_reach [expr {40 * $dbu}]
+set moved_roots {}
 set swapped {}
 set twins 0
 set sized 0
@@ -129,10 +131,37 @@ foreach net [$block getNets] {
   if {$worst <= $slew_aim} continue
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[regexp {^(ICGx\d+)_ASAP7_75t_(L|R)$} $master -> cell flavour]} {
-    $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    lappend swapped [$inst getName]
-    puts [format "clock ECO: %s %.1f ps at its loads, gate %s %s to SLVT" [$net getName] $worst [$inst getName] $master]
+  if {[regexp {^(ICGx\d+)_ASAP7_75t_(\w+)$} $master -> cell flavour]} {
+    if {$flavour in {L R}} {
+      $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+      lappend swapped [$inst getName]
+      puts [format "clock ECO: %s %.1f ps at its loads, gate %s %s to SLVT" [$net getName] $worst [$inst getName] $master]
+    }
+
+    # Root buffer halfway to its gate
+    # The tree builder puts a gate's root buffer at the centre of its subtree, and the gate
+    # stays by its enable logic. On the sixteenth top the fitter's gate _28984_ drove 104 um
+    # to clkbuf_0__15548_, which read 50.8 ps at SS on SLVT. A root buffer still over the aim
+    # after the swap moves halfway to its gate, so that the gate and the buffer each drive
+    # half the wire. Moved next to the gate instead, the BUFx16f root of u_rank/list_clk
+    # would have driven 118 um to four loads at 67 to 78 ps on placement parasitics.
+    foreach term $loads {
+      set root [$term getInst]
+      if {![tree_buffer $root] || [pin_slew $term] <= $slew_aim} continue
+      set reach [distance [term_xy $driver] [term_xy $term]]
+      if {$reach < $gate_reach} continue
+      lassign [$inst getLocation] gate_x gate_y
+      lassign [$root getLocation] root_x root_y
+      $root setLocation [expr {($gate_x + $root_x) / 2}] [expr {($gate_y + $root_y) / 2}]
+      $root setPlacementStatus PLACED
+      dict set changed [$root getName] 1
+      lappend moved_roots $root
+      foreach root_term [$root getITerms] {
+        if {[$root_term getNet] ne "NULL"} { dict set touched [[$root_term getNet] getName] 1 }
+      }
+      puts [format "clock ECO: root buffer %s %s at %.1f ps, %.1f um from gate %s, moved halfway to it" \
+        [$root getName] [[$root getMaster] getName] [pin_slew $term] [expr {$reach / double($dbu)}] [$inst getName]]
+    }
     continue
   }
   if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
@@ -198,7 +227,7 @@ foreach net [$block getNets] {
     [$net getName] $worst [llength $far] [llength $loads] $name [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
   incr twins
 }
-puts "clock ECO: [llength $swapped] clock gates to SLVT, $sized buffers sized up, $twins twin buffers"
+puts "clock ECO: [llength $swapped] clock gates to SLVT, [llength $moved_roots] root buffers halfway to their gates, $sized buffers sized up, $twins twin buffers"
 
 # New and resized cells to legal sites, every other cell held where it is
 set held {}
