@@ -489,3 +489,12 @@ out tap cells. Each record names the commit that it ran on.
      - 0
      - 0 (sign-off)
      - sign-off open on electrical only (5 slew pins, 89.3 ps at SS); own checks pass; 116 min synthesis to GDS
+   * - :doc:`top_eco_seventeenth`
+     - bhs_top
+     - seventeenth build: the sixteenth's scripts on the twelfth partition on a replacement machine, with a gate's root buffer over the slew aim moved halfway to its gate; part of sign-off
+     - +5.6 (flow)
+     - 0
+     - -4.8 (FF, sign-off)
+     - n/a (ECO)
+     - not run
+     - sign-off passes setup, clocks (port skew 52.9 ps), LVS, power; fails electrical (2 data pins, 97.3 ps at SS) and hold (1 endpoint); own clock pins pass (46.0 ps at SS); trunk 87.0%
