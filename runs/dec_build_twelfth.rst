@@ -1,5 +1,5 @@
 bhs_dec: twelfth build, the eleventh's scripts on a replacement machine
-======================================================================
+=======================================================================
 
 The machine was replaced and ``build/`` was empty, so the partition was built again with
 ``make`` from synthesis on the scripts, RTL and constraints of the eleventh build, threads

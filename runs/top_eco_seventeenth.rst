@@ -1,5 +1,5 @@
 bhs_top: seventeenth build, a clock gate's root buffer moved halfway to its gate
-===============================================================================
+================================================================================
 
 On the sixteenth top with the clock-tree ECO (:doc:`top_eco_sixteenth`) one clock pin
 read over the 50 ps clock limit at SS: ``clkbuf_0__15548_/A``, the root buffer of the
