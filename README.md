@@ -306,4 +306,7 @@ steps passing: the partition flow 617 s, the top's function checks 614 s and the
 partition's 458 s beside it, the bench negatives 248 s, the early partition run 126 s,
 the early top run 80 s, the negatives 21 s, the targets 10 s and the model tests 3 s. A
 clone of commit 49e5e5a took 17 min 42 s beside the top's detailed route, and one of
-commit a8d9015 15 min 29 s with all nine steps passing, beside nothing else.
+commit a8d9015 15 min 29 s with all nine steps passing, beside nothing else. A clone of
+commit f29ff57, with the bench negative `fit_wordline`, passed all nine steps beside
+nothing else, the partition flow 722 s, the top's function checks 621 s and the bench
+negatives 360 s.
