@@ -72,7 +72,7 @@ $(DEC)/1_synth.v $(DEC)/2_floorplan.odb $(DEC)/3_pdn.odb $(DEC)/4_scan.odb $(DEC
   $(DEC)/6_repair.odb $(DEC)/7_cts.odb $(DEC)/7_hold.odb $(DEC)/8_groute.odb $(DEC)/9_route.odb: \
   private THREADS = $(DEC_THREADS)
 $(DEC)/1_synth.v: private YOSYS_MAX_THREADS = $(DEC_THREADS)
-$(DEC)/10_eco.odb $(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v: private THREADS = $(DEC_ECO_THREADS)
+$(DEC)/10_eco.odb $(DEC)/10_buffer.odb $(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v: private THREADS = $(DEC_ECO_THREADS)
 
 $(GRADE): $(call src,flow/grade_setup.tcl)
 	$(call run,grade set-up,tclsh flow/grade_setup.tcl $@,build/grade/grade.log)
@@ -118,7 +118,16 @@ dec-eco: $(DEC)/10_eco.odb
 $(DEC)/10_eco.odb: $(call src,flow/eco.tcl) $(call src,flow/eco_hold.tcl) $(call src,flow/eco_apply.tcl) $(call src,checks/extract.tcl) $(DEC)/9_route.odb $(call src,$(DEC_SDC_func)) $(call src,$(DEC_SDC_shift)) $(COMMON)
 	$(call run,bhs_dec ECO on the routed database,$(OPENROAD) flow/eco.tcl,$(DEC)/logs/10_eco.log)
 
-$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: $(call src,flow/finish.tcl) $(DEC)/10_eco.odb $(COMMON)
+# ECO on the routed database, new cells: delay cells for the last hold misses and repeaters
+# for the last slew misses, placed with every other cell held, then their route
+.PHONY: dec-buffer
+dec-buffer: $(DEC)/10_buffer.odb
+$(DEC)/10_buffer.odb: $(call src,flow/eco_buffer.tcl) $(call src,flow/eco_reroute.tcl) $(call src,flow/eco_hold.tcl) \
+  $(call src,checks/extract.tcl) $(DEC)/10_eco.odb $(call src,$(DEC_SDC_func)) $(call src,$(DEC_SDC_shift)) $(COMMON)
+	$(call run,bhs_dec buffer ECO,$(OPENROAD) flow/eco_buffer.tcl,$(DEC)/logs/10_buffer.log)
+	$(call run,bhs_dec buffer ECO route,$(OPENROAD) flow/eco_reroute.tcl,$(DEC)/logs/10_reroute.log)
+
+$(DEC)/final.odb $(DEC)/final.def $(DEC)/final.v &: $(call src,flow/finish.tcl) $(DEC)/10_buffer.odb $(COMMON)
 	$(call run,bhs_dec fill and final database,$(OPENROAD) flow/finish.tcl,$(DEC)/logs/10_finish.log)
 
 DEC_LEFS = $(shell sed -n 's/^set grade(lef,tech) //p' $(GRADE) 2>/dev/null) \

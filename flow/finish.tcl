@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set out $::env(OUT)
-read_db $out/10_eco.odb
+read_db $out/10_buffer.odb
 
 # Every free site gets a filler, as the deck wants full rows. Each flavour's rows take its
 # own fillers.
@@ -15,7 +15,7 @@ check_placement -verbose
 global_connect
 check_supplies
 
-if {![grt::have_detailed_routes]} { error "$out/10_eco.odb is not routed" }
+if {![grt::have_detailed_routes]} { error "$out/10_buffer.odb is not routed" }
 write_db $out/final.odb
 write_def $out/final.def
 # The netlist leaves out cells without signal pins (fillers and taps)

@@ -46,7 +46,18 @@ $(TOP)/10_eco.odb: $(call src,flow/eco.tcl) $(call src,flow/eco_hold.tcl) $(call
 	$(call run,bhs_top clock-tree ECO and its route,$(TOP_STAGE) flow/top/clock_eco.tcl,$(TOP)/logs/10_clock.log)
 	$(call run,bhs_top setup swaps in the functional mode,$(TOP_STAGE) flow/top/eco_setup.tcl,$(TOP)/logs/10_eco_setup.log)
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(call src,flow/finish.tcl) $(TOP)/10_eco.odb $(COMMON)
+# ECO on the routed database, new cells: delay cells for the last hold misses and repeaters
+# for the last slew misses, placed with every other cell held, then their route, with the
+# long trunk nets that lie off the clock layers routed again on those layers alone
+.PHONY: top-buffer
+top-buffer: $(TOP)/10_buffer.odb
+$(TOP)/10_buffer.odb: $(call src,flow/eco_buffer.tcl) $(call src,flow/eco_reroute.tcl) $(call src,flow/eco_hold.tcl) \
+  $(call src,checks/extract.tcl) $(call src,flow/top/trunk_layers.py) $(TOP)/10_eco.odb \
+  $(call src,$(TOP_SDC_func)) $(call src,constraints/bhs_top_shift.sdc) $(TOP_VIEWS) $(COMMON)
+	$(call run,bhs_top buffer ECO,$(TOP_STAGE) flow/eco_buffer.tcl,$(TOP)/logs/10_buffer.log)
+	$(call run,bhs_top buffer ECO route,$(TOP_STAGE) flow/eco_reroute.tcl,$(TOP)/logs/10_reroute.log)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(call src,flow/finish.tcl) $(TOP)/10_buffer.odb $(COMMON)
 	$(call run,bhs_top fill and final database,$(TOP_STAGE) flow/finish.tcl,$(TOP)/logs/10_finish.log)
 
 $(TOP)/final.gds: $(call src,flow/stream.py) $(TOP)/final.def $(DEC)/final.gds

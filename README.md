@@ -262,7 +262,17 @@ ECO stage adds two steps after those swaps: a repair of the clock tree on the ro
 database, which moves registers off branch nets, puts slow clock gates on SLVT, gives
 slow branch drivers a twin and routes every wire again from the guides
 (`flow/top/clock_eco.tcl`), and setup swaps in the functional mode with `scan_en` held
-(`flow/top/eco_setup.tcl`). `make
+(`flow/top/eco_setup.tcl`). At both levels a buffer ECO follows on the routed database
+(`flow/eco_buffer.tcl`, `make dec-buffer` and `make top-buffer`): each endpoint still
+under 4 ps of hold slack in a session of one corner and one mode gets a delay cell beside
+its pin, each data pin still over 75 ps at SS first gets its driver on SLVT and then, if
+the driver already was, a repeater for the far half of its loads; the new cells are
+legalised with every other cell held, and `flow/eco_reroute.tcl` routes the nets that
+they touch. At the top it also routes again, on M6 and M7 alone, each trunk net whose pins
+span 20 um or more and which has 4 um or more of wire off those layers, since the global
+router, with the signal layers open, gives some of them M4 and M5 although their loads are
+clock buffers alone. Its detailed route starts from the guides with every signal wire
+removed, as the clock ECO's does. `make
 signoff` runs both and `signoff run` on each level (the partition's beside the top's
 flow), then the project's own checks (`make own-checks sim-checks`), and writes each
 part's wall time to `build/signoff/times.txt`; by the stage times measured in
