@@ -116,6 +116,9 @@ if {[llength $trunk_nets]} {
   foreach name $trunk_nets {
     puts "buffer ECO: trunk net $name guides [guide_lengths [$block findNet $name]]"
   }
+  # The detailed router takes its layers from the same setting: left at the clock layers,
+  # it finds no path to pins below them (DRT-0255)
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
 }
 
 # Detailed route from the guides, every signal wire removed, as the clock ECO's route at
