@@ -498,3 +498,21 @@ out tap cells. Each record names the commit that it ran on.
      - n/a (ECO)
      - not run
      - sign-off passes setup, clocks (port skew 52.9 ps), LVS, power; fails electrical (2 data pins, 97.3 ps at SS) and hold (1 endpoint); own clock pins pass (46.0 ps at SS); trunk 87.0%
+   * - :doc:`dec_buffer_twelfth`
+     - bhs_dec
+     - twelfth build with the buffer ECO (three repeaters, twelve drivers to SLVT, route again from the guides), full sign-off
+     - +8.4
+     - 0
+     - +6.1 (FF)
+     - n/a (ECO)
+     - 0 (sign-off)
+     - SIGNOFF PASS bhs_dec, 28 passed; worst data slew 76.2 ps at SS; 88,065 cells
+   * - :doc:`top_buffer_seventeenth`
+     - bhs_top
+     - seventeenth build with the buffer ECO (two delay cells, two repeaters, two drivers to SLVT, 19 trunk nets on M6 and M7 alone, route again from the guides); every check but DRC, and DRC in a run of its own
+     - +6.9
+     - 0
+     - +4.2 (FF)
+     - n/a (ECO)
+     - 0 (sign-off, 639 of 3,195 windows)
+     - sign-off passes 27 checks, IR open on its tool: row (3.91%, 4.27%); worst data slew 75.5 ps at SS; own clock pins 45.9 ps at SS; flat timing +6.9 / +4.2 ps; trunk 91.6%

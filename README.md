@@ -10,7 +10,7 @@ histogram record for every wordline and offset, fits a read threshold shift for 
 wordline and ranks blocks for refresh or retirement. The block is built on ASAP7 at
 900 MHz (1.111 ns at SS, 0.63 V, 100 C) with an automotive end-of-life grade.
 
-![bhs_top routed (seventeenth build with the clock-tree ECO): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_seventeenth_eco.png)
+![bhs_top routed (seventeenth build with the clock-tree ECO and the buffer ECO): four partitions in the west leg of the L, top logic and its three SRAMs in the south-east leg](runs/img/bhs_top_final_seventeenth_buffer.png)
 
 The design is described in `doc/` (reStructuredText): *Lengthwise-BHS specification*,
 *Lengthwise-BHS interfaces* and the design review table.
@@ -38,78 +38,78 @@ The grade ages the cells of late clock paths as well as data by 4% at SS, with c
 reconvergence pessimism removal at the common point, and the setup uncertainty is 30 ps
 at every corner (*Lengthwise-BHS specification*, section *Derates and uncertainty*).
 
-The machine was replaced before the current builds, and the partition's scripts of its
-eleventh build gave a different database on it, the twelfth build
-([runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), `make dec-final`, 116 min).
-Its full `signoff run --record` (commit fe5d816, `SIGNOFF OPEN bhs_dec`, 27 passed, 1,973 s
-at -j 4) reads setup +7.4 ps at SS, hold +8.3 ps at FF, static drop 0.65%, port skew
-30.4 ps, DRC and LVS clean. Its electrical check stays open on its pending row, five pins
-over the 80 ps slew limit at SS (89.3 ps at `place15201/A`), whose drivers the ECO stage
-had already put on SLVT, so the partition is not signed off. Every one of our own checks
-of the partition passes on it.
+The partition's database is its twelfth build
+([runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), the eleventh build's scripts
+on a replacement machine, which gave a different database) with the buffer ECO
+([runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst)): three repeaters on the data
+nets still over 75 ps at SS whose drivers were already on SLVT, twelve more drivers on
+SLVT, and a detailed route again from the guides. Its full `signoff run --record` (commit
+8e338a2, 1,988 s at -j 4) reads `SIGNOFF PASS bhs_dec`: setup +8.4 ps at SS, hold +6.1 ps
+at FF, the worst data slew 76.2 ps at SS (89.3 ps before the ECO), static drop 0.65%,
+port skew 30.6 ps, DRC and LVS clean. Every one of our own checks of the partition passes
+on it.
 
-The top's seventeenth build ([runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst))
-holds the sixteenth build's RTL, constraints, flow and floorplan
-([runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst)) on the twelfth partition,
-with channels of 11.880 to 11.976 um. Its ECO stage repairs the clock tree on the routed
-database and then repairs setup in the functional mode
-([runs/top_eco_sixteenth.rst](runs/top_eco_sixteenth.rst)): the one register on a branch
-net moves to a leaf, three clock gates go to SLVT, a gate's root buffer still over the
-45 ps aim moves halfway to its gate (two of them), two branch drivers get a twin for the
-far half of their loads, 31 trunk nets are routed again on the clock layers, and every
-wire is routed again from the guides. The stage and fill took 51 min.
+The top's database is its seventeenth build
+([runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst): the sixteenth build's RTL,
+constraints, flow and floorplan on the twelfth partition, with the clock-tree ECO and the
+functional-mode setup swaps) with the buffer ECO
+([runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst)): a delay cell ahead
+of `u_soft_slice/skid_valid_reg/SI` (-4.8 ps at FF before) and of one more scan input under
+the 4 ps margin, repeaters on the two data nets still over 75 ps at SS whose drivers were
+already on SLVT (`wire8806/A` at 97.3 ps before), two more drivers on SLVT, the 19 long
+trunk nets with 4 um or more off M6 and M7 routed again on those layers alone, and a
+detailed route again from the guides. Its stages up to the ECO ran on the twelfth
+partition's views before the partition's own buffer ECO; the buffer ECO, fill and sign-off
+ran on the views after it.
 
-Only part of sign-off was run on it, in two runs side by side: setup passes at every
-corner and mode, parasitics, corners, LVS and power pass, and every item of the clocks
-check passes, port skew at 52.9 ps against 55.6 ps at SS (61.3 ps on the sixteenth build). Electrical fails on
-two data pins of one net over the 80 ps limit at SS (97.3 ps at `wire8806/A`, driven by the
-hold buffer `hold14956`), and hold fails at FF by 4.8 ps on one endpoint, the scan input of
-`u_soft_slice/skid_valid_reg`, which the clock ECO moves to a later leaf. The second run was stopped by the
-out-of-memory killer after LVS and power, when a CI run was started beside it, so IR,
-levels and routing were not judged on this build (the detailed route ended with 0
-violations and no antenna). The IR item stays a `tool:` row on the sixteenth build's
-figures, and the levels check is open while the partition's report is. Each miss stands in `signoff/pending` with
-its figure. Lock, design, bench, coverage, mutants, the gate-level simulation, size,
-equivalence, the RTL match, structure, crossings, placement, macros, grid, antenna, SDC,
-constrained, exceptions, goals and DRC were not run on this build.
+Sign-off of every check but DRC (`--record`, commit 8e338a2, 5,158 s at -j 4) passes 27
+checks and leaves IR open on its `tool:` row (3.91% and 4.27%, with each partition's
+whole current drawn at one node): setup +6.9 ps at SS and hold +4.2 ps at FF in both
+modes, every data pin within 80 ps (75.5 ps at SS the worst) and every clock item within
+its limit (port skew 52.8 ps against 55.6 ps at SS, clock slew 37.4 ps at TT), routing,
+LVS, grid, levels (the partition's report says PASS) and goals among them. DRC passes in a run of its own (7,051 s at -j 4, on 639 of the
+die's 3,195 windows that the deck drew, 223,744 markers in the 18 rules that stock blocks
+break, not judged). The top is therefore open on its IR row alone, which is the tool's.
 
-Our own checks on it: every clock pin is within 50 ps (46.0 ps at SS on
-`u_soft_slice/skid_valid_reg/CLK`, 38.0 ps at FF), and the root buffer of the fitter's
-gate `_28984_` reads 24.3 ps at SS. The clock trunk reads 87.0% on M6 and M7 against 90%
-(89.8% on the fifteenth build). The channels, SLVT share (9.7%) and scan chains pass.
-Flat timing, the scan-shift simulation, the reset check and the top grid's own drop were
-not run on this build.
+Our own checks on it: every clock pin is within 50 ps (45.9 ps at SS on
+`u_soft_slice/skid_valid_reg/CLK`, 38.0 ps at FF; `clkbuf_0__15548_/A` 24.4 ps at SS), the
+clock trunk reads 91.6% on M6 and M7 against 90%, flat timing of the top with the
+partition's netlist in each instance passes (setup +6.9 ps at SS, hold +4.2 ps at FF), and
+the channels, SLVT share (9.7%) and scan chains pass. Every
+chain of both levels shifts (`make sim-checks`: 42 of 42 and 184 of 184), the four-state
+reset check passes at both levels, and the top grid's own drop is 0.765% on VDD and
+0.613% on VSS (`checks/top_ir.py`).
 
 No `make signoff` run from a clean checkout has completed. Its stages were run here one
-by one: 116 min for the partition's flow (twelfth build), 89 min for the top's flow to
-the routed database and 51 min more for its ECO stage and fill, the partition's 33 min
-sign-off beside it, 90 to 105 min for the top's sign-off without DRC (sixteenth build),
-and 2 h 15 min (8,122 s at -j 4) for the top's DRC in a run of its own on the sixteenth
-build, on 639 of the die's 3,195 windows. That is over the six hours that
-the plan allows `make signoff`.
+by one: 116 min for the partition's flow (twelfth build) and 52 min for its buffer ECO
+(3.5 min of analysis and 48 min of route), 89 min for the top's flow to the routed
+database and 51 min for its clock ECO and fill (seventeenth build), 41 min for the top's
+buffer ECO and 10 min for fill, the partition's 33 min sign-off beside the top's route,
+86 min for the top's sign-off without DRC, and 118 min for the top's DRC beside it. That
+is over the six hours that the plan allows `make signoff`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | iteration cycles, longest of the workload | at most 590 | 465 | `bhs_dec` bench `test=workload`, commit 6de522f |
 | codeword interval at four iterations | at most 630 | 569 | `bhs_top` bench `test=workload`, commit 6de522f |
-| bench runs | all pass | 15 of 15 at each level | the twelfth partition build's sign-off (commit fe5d816), and CI's function checks of the top at commit fe5d816, whose run `+test=backpressure,slices,rankhold` holds the new test `rankhold` |
+| bench runs | all pass | 15 of 15 at each level | the sign-off runs of the twelfth partition and the seventeenth top with the buffer ECO (commit 8e338a2), whose top run `+test=backpressure,slices,rankhold` holds the test `rankhold` |
 | line and branch coverage | 90% | 99.4% and 99.0% (`bhs_dec`), 99.1% and 98.3% (`bhs_top`) | same runs |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 (`bhs_dec`), 26 of 30 and 18 of 20 (`bhs_top`) | same runs |
-| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 88,062 placed in the twelfth build | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst) |
-| top cells | about 15,000 (ceiling 30,000) | 18,212 synthesized (18,205 in sign-off's own synthesis); 16,933 in sign-off's size check, buffers and ties aside, and 34,274 at the flow's last legalization, hold and repair buffers included (sixteenth build) | [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
-| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +7.4 ps at SS, hold +8.3 ps at FF (twelfth build) | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst) |
-| setup and hold, routed top | 0 | missed: sign-off passes setup at every corner and mode and fails hold at FF by 4.8 ps on one endpoint, the scan input of `u_soft_slice/skid_valid_reg` (seventeenth build with the clock-tree ECO, a pending row; the sixteenth build missed setup by 4.3 ps and passed hold); flat timing not run on this build | [runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst) |
-| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 54.4% routed in the twelfth build, reported beside it | `checks/utilization.py` on the twelfth build |
-| channels between partitions | at most 12 um | 11.880 to 11.976 um (seventeenth build) | `checks/channels.py` |
-| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`, twelfth build), 184 at the top, longest 293 (seventeenth build) | `checks/scan_chains.py` |
-| SLVT share | at most 25% of instances | 14.6% (`bhs_dec`, twelfth build), 9.7% (`bhs_top`, seventeenth build with the clock-tree ECO) | `checks/slvt_share.py` |
-| transitions | 80 ps data, 50 ps clock | partition (twelfth build): missed, sign-off's electrical check finds 5 pins over 80 ps at SS (89.3 ps at `place15201/A`, a pending row); its clock slew passes (34.7 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 42.1 ps at SS, 33.4 ps at FF); top (seventeenth build with the clock-tree ECO): missed, sign-off's electrical check finds 2 data pins over 80 ps at SS on one net (97.3 ps at `wire8806/A`, a pending row), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 46.0 ps at SS on `u_soft_slice/skid_valid_reg/CLK`, 38.0 ps at FF; `clkbuf_0__15548_/A` 24.3 ps at SS) | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), [runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst) |
+| partition cells | the plan's size is the measured one (first estimate about 26,000, an estimate and not a limit) | 65,486 in the frozen netlist with scan (64,952 synthesized), 88,065 placed in the twelfth build with the buffer ECO | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst) |
+| top cells | about 15,000 (ceiling 30,000) | 18,212 synthesized (18,205 in sign-off's own synthesis); 16,933 in sign-off's size check, buffers and ties aside, and 34,415 placed, hold and repair buffers included (seventeenth build with the buffer ECO) | [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
+| setup and hold, routed partition | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +8.4 ps at SS, hold +6.1 ps at FF (twelfth build with the buffer ECO) | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst) |
+| setup and hold, routed top | 0 | sign-off passes setup and hold in both modes at SS, TT and FF: setup +6.9 ps at SS, hold +4.2 ps at FF (seventeenth build with the buffer ECO); flat timing with the partition's netlist in each instance reads the same | [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
+| partition utilization | 47% at RTL freeze: the frozen netlist (flops at scan size) and the macros over the fixed core | 46.6% (scan stage); 53.8% routed in the twelfth build with the buffer ECO (54.4% in sign-off's count), reported beside it | `checks/utilization.py` |
+| channels between partitions | at most 12 um | 11.880 to 11.976 um (seventeenth build with the buffer ECO) | `checks/channels.py` |
+| scan chains | at most 300 flops | 42 chains of 290 to 291 (`bhs_dec`), 184 at the top, longest 293 (both with the buffer ECO) | `checks/scan_chains.py` |
+| SLVT share | at most 25% of instances | 14.6% (`bhs_dec`), 9.7% (`bhs_top`), both with the buffer ECO | `checks/slvt_share.py` |
+| transitions | 80 ps data, 50 ps clock | partition (twelfth build with the buffer ECO): sign-off's electrical check finds no pin over 80 ps (worst 76.2 ps at SS at `place24983/A`; 89.3 ps at `place15201/A` before the ECO), its clock slew passes (34.8 ps at TT), and `checks/clock_transition.py` finds every clock pin within 50 ps (worst 42.4 ps at SS, 33.5 ps at FF); top (seventeenth build with the buffer ECO): no data pin over 80 ps (worst 75.5 ps at SS at `hist_wdata[168]_reg/D`; 97.3 ps at `wire8806/A` before), its clock slew passes (37.4 ps at TT), and every clock pin is within 50 ps (worst 45.9 ps at SS on `u_soft_slice/skid_valid_reg/CLK`, 38.0 ps at FF) | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst), [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
 | global-route overflow | none, none in the central channel | partition 0 (eleventh build); top 0 on every layer (sixteenth build); not read on the twelfth and seventeenth builds | [runs/dec_build_eleventh.rst](runs/dec_build_eleventh.rst), [runs/top_route_sixteenth.rst](runs/top_route_sixteenth.rst) |
-| routing, DRC, LVS, grid | clean | partition (twelfth build): sign-off passes routing, DRC (no marker outside the 14 rules that stock blocks break), LVS and grid; top (seventeenth build with the clock-tree ECO): sign-off passes LVS, and its routing, grid and DRC checks were not judged on this build (the router ended with 0 violations; the sixteenth build passed routing and grid, and DRC in a run of its own on 639 of the die's 3,195 windows) | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), [runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst), [runs/top_eco_sixteenth.rst](runs/top_eco_sixteenth.rst) |
-| static IR drop | at most 1% a rail at each level | partition 0.65%, in sign-off's run (twelfth build); top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.91% and 4.28% in sign-off's run of the sixteenth build with the clock-tree ECO, with each partition's current drawn at one node (a `tool:` row), and 0.766% (VDD) and 0.614% (VSS) for the top grid alone by `checks/top_ir.py` with each partition's current spread along its supply pins; not run on the seventeenth build | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), [runs/top_eco_sixteenth.rst](runs/top_eco_sixteenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
-| port skew | at most 5% of the period | partition 30.4 ps at SS (twelfth build); top 52.9 ps at SS against 55.6 ps on `u_soft_slice/skid_valid_reg` (seventeenth build with the clock-tree ECO; 61.3 ps on the sixteenth) | [runs/dec_build_twelfth.rst](runs/dec_build_twelfth.rst), [runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst) |
-| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 92.4% on M5 and M6 (`bhs_dec`, twelfth build), 87.0% on M6 and M7 (`bhs_top`, seventeenth build with the clock-tree ECO, missed; 89.8% on the fifteenth build) | `checks/clock_trunk.py` |
-| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance), on the eleventh and sixteenth builds; not run on the twelfth and seventeenth | `checks/scan_shift.py` |
+| routing, DRC, LVS, grid | clean | partition (twelfth build with the buffer ECO): sign-off passes routing, DRC (no marker outside the 14 rules that stock blocks break, on 80 of the die's 400 windows), LVS and grid; top (seventeenth build with the buffer ECO): sign-off passes routing, LVS and grid; DRC passes in a run of its own (on 639 of the die's 3,195 windows, no marker outside the 18 rules that stock blocks break) | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst), [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
+| static IR drop | at most 1% a rail at each level | partition 0.65%, in sign-off's run (twelfth build with the buffer ECO); top, with the supply fed at one bump a rail every 25 um as *Lengthwise-BHS specification*, section *Electrical and power*, requires of the chip (at 100 um the top alone dropped 8% and 12%): 3.91% and 4.27% in sign-off's run of the seventeenth build with the buffer ECO, with each partition's current drawn at one node (a `tool:` row), and 0.765% (VDD) and 0.613% (VSS) for the top grid alone by `checks/top_ir.py` with each partition's current spread along its supply pins | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst), [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst), [runs/top_ir_grid.rst](runs/top_ir_grid.rst) |
+| port skew | at most 5% of the period | partition 30.6 ps at SS; top 52.8 ps at SS against 55.6 ps on `u_soft_slice/skid_valid_reg` (both with the buffer ECO) | [runs/dec_buffer_twelfth.rst](runs/dec_buffer_twelfth.rst), [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
+| clock trunks | 90% on M5/M6 (partition) and M6/M7 (top) | 92.4% on M5 and M6 (`bhs_dec`), 91.6% on M6 and M7 (`bhs_top`; 87.0% before the buffer ECO), both with the buffer ECO | `checks/clock_trunk.py` |
+| scan shift, every chain | all shift | 42 of 42 (`bhs_dec`), 184 of 184 (`bhs_top` with the partition's netlist in each instance), both with the buffer ECO | `checks/scan_shift.py` |
 
 Open items stand in `signoff/pending` with their figures. One own negative run is a
 known miss: the two-state power-up bench run does not fail on a copy of the RTL that
@@ -208,15 +208,14 @@ survivor stops with "the design is too large", and no formal check of ours was r
   prior is at most 26 in magnitude on a legal table (a channel LLR within 11 and three
   extrinsics within 5), so the stale value is never used.
 
-What is open: at the top, hold at FF (-4.8 ps, one endpoint), two data slew pins at SS
-(97.3 ps against 80 ps), the clock trunk share (87.0% against 90%), the IR
-item (a `tool:` row, with our own measurement passing on the sixteenth build) and its
-levels check, and the sign-off checks not run on the seventeenth build; at the partition,
-five slew pins (89.3 ps at SS against 80 ps); proofs for the surviving mutants and the
-two-state bench's blindness to the divider's; and a `make signoff` run from a clean
-checkout. `signoff/pending` lists each with its figure, cause and attempts. Figures in
-this file come from the runs named in the table; the layout pictures are those runs'
-own.
+What is open: the IR item at the top (a `tool:` row: sign-off draws each partition's
+whole current at one node, while our own measurement of the top grid passes);
+proofs for the surviving mutants and the two-state bench's blindness to the divider's; and
+a `make signoff` run from a clean checkout, which the top's database does not match: its
+stages up to the ECO ran on the partition's views from before the partition's buffer ECO,
+and a clean run takes the top from synthesis on the views after it. `signoff/pending`
+lists the IR row with its figures, cause and attempts. Figures in this file come from the
+runs named in the table; the layout pictures are those runs' own.
 
 ## Known issues
 
@@ -224,9 +223,9 @@ Misses of the kit's rules or of our limits that sign-off's own checks do not sho
 here under the item name of the timing run that reported them, and not in
 `signoff/pending`.
 
-| item | limit | seventeenth build | run |
+| item | limit | seventeenth build with the buffer ECO | run |
 |---|---|---|---|
-| `bhs_top:electrical:slew/func/SS` and `bhs_top:electrical:slew/shift/SS`, clock pins | 50 ps, the SDC's limit on clock paths | met in our own check: every clock pin within 50 ps at SS, worst 46.0 ps at `u_soft_slice/skid_valid_reg/CLK`, and `clkbuf_0__15548_/A` at 24.3 ps (50.8 ps in our check and 52.3 ps in that run on the sixteenth build); the same sign-off items fail on two data pins over 80 ps, which `signoff/pending` lists | `checks/clock_transition.py` on sign-off's SPEF, [runs/top_eco_seventeenth.rst](runs/top_eco_seventeenth.rst) |
+| `bhs_top:electrical:slew/func/SS` and `bhs_top:electrical:slew/shift/SS`, clock pins | 50 ps, the SDC's limit on clock paths | met in our own check: every clock pin within 50 ps at SS, worst 45.9 ps at `u_soft_slice/skid_valid_reg/CLK`, and `clkbuf_0__15548_/A` at 24.4 ps (50.8 ps in our check and 52.3 ps in that run on the sixteenth build); the same sign-off items pass on the data pins (75.5 ps the worst) | `checks/clock_transition.py` on sign-off's SPEF, [runs/top_buffer_seventeenth.rst](runs/top_buffer_seventeenth.rst) |
 
 ## Layout of the repository
 
@@ -319,4 +318,8 @@ clone of commit 49e5e5a took 17 min 42 s beside the top's detailed route, and on
 commit a8d9015 15 min 29 s with all nine steps passing, beside nothing else. A clone of
 commit f29ff57, with the bench negative `fit_wordline`, passed all nine steps beside
 nothing else, the partition flow 722 s, the top's function checks 621 s and the bench
-negatives 360 s.
+negatives 360 s. A clone of commit 47dd62b, with the buffer ECO's stages, passed all nine
+steps in 18 min 38 s beside the top's DRC and our own check of the top grid: the
+partition flow 960 s, the top's function checks 920 s, the partition's 604 s, the bench
+negatives 556 s, the early partition run 152 s, the early top run 140 s, the negatives
+27 s, the targets 15 s and the model tests 5 s.
