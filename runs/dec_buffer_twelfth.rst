@@ -24,7 +24,7 @@ What the ECO did (``build/flow_dec/logs/10_buffer.log``)::
     ECO: 12 drivers to SLVT, 3 repeaters for slew
     ECO: eco_slew_139039 on placement parasitics, worst slew at the loads of: A net15202 29.6 ps; Y eco_slew_1_net38996 25.9 ps
 
-Legalisation moved the three repeaters by 1.3 um in all and no other cell. The hold
+Legalisation moved the three repeaters by 1.4 um in all and no other cell. The hold
 sessions (one corner and one mode each) found no endpoint under the 4 ps margin.
 
 The route (``build/flow_dec/logs/10_reroute.log``) routed the six touched nets globally

@@ -36,7 +36,7 @@ What the ECO did (``build/flow_top/logs/10_buffer.log``)::
 A short net of one or two loads whose driver already is on SLVT is slow for the driver's
 weakness (here a delay cell), so its repeater goes a tenth of the way from the driver; a
 first version put it halfway, where the HB4xp67 would still have driven half the wire and
-the repeater's input. Legalisation moved the four new cells by 3.6 um in all and no other
+the repeater's input. Legalisation moved the four new cells by 3.8 um in all and no other
 cell.
 
 The route (``build/flow_top/logs/10_reroute.log``) first routed the eight touched nets
